@@ -1,0 +1,407 @@
+=========================
+BEREA-CPE Specification
+=========================
+
+1. Design
+=========
+
+BEREA-CPE is a barrel-threaded record-processing crypto engine for a VPN processor, which carries 64 copies of it. Up to THREADS
+hardware threads share one microcode store and issue one 64-bit microinstruction per cycle in fixed round-robin slots. A record enters
+on the ingress stream and is held in the record buffer. Under microcode control it is encrypted or decrypted block by block by the AES
+round unit and hashed by the multiply-accumulate unit (MAC), and the result leaves on the egress stream. A 16-bit completion word
+reports each finished record. Configuration packets on the ingress stream load microcode, round keys, thread state and MAC operands,
+and start and stop threads. Configuration reads return on the egress stream.
+
+The block is hardened flat in ASAP7 on one clock, ``clk``, at 966.8 MHz (1.0343 ns), six times the 161.13 MHz Ethernet word clock.
+THREADS is 8. The ports, packet formats and outcome rules are given in the interface reference (doc/interface.rst).
+
+2. Units
+========
+
+The engine is built from the units in the following table, one module per file.
+
+================= =============== ==================================================================================
+Unit              Module          Function
+================= =============== ==================================================================================
+Sequencer         cpe_sequencer   slot counter, per-thread PC and run state, microcode fetch, decode, scoreboard,
+                                  stall rules, branch, dispatch
+Register file     cpe_regfile     THREADS x 8 x 32-bit registers in flip-flops, three read and two write ports,
+                                  one clock gate per register
+ALU               cpe_alu         32-bit add, subtract, logic, shift, rotate, compare, byte select, byte swap
+AES round unit    cpe_aes         AES-128 and AES-256 encryption and decryption, two blocks in flight,
+                                  composite-field S-boxes (cpe_aes_sbox)
+MAC               cpe_mac         32 x 32 integer and carry-less multiply-accumulate, carry-save accumulator,
+                                  GHASH queues and sequencing, Montgomery iterations
+Arbiter           cpe_arbiter     write port 1 grant between load results and MAC results
+Ingress           cpe_ingress     input registers, skid buffer, record buffer chunk lists, configuration decoder
+Egress            cpe_egress      output queue and registers, completion queue and port
+Store path        cpe_store_path  state store port, loads, stores and their read-modify-write
+Wrappers          cpe_sram_*,     SRAM macros and the integrated clock gate
+                  cpe_clock_gate
+Top               berea_cpe       ports, reset pipeline, instances
+================= =============== ==================================================================================
+
+3. Pipeline
+===========
+
+Slot *s* of cycle *n* belongs to thread *n* mod THREADS. An idle, stopped or stalled thread leaves its slot empty, and no other
+thread takes it. The pipeline stages are given in the following table.
+
+====== ======= =================================================================================================
+Stage  Cycle   Work
+====== ======= =================================================================================================
+S0     0       slot select, the thread's PC to the microcode store address
+S1     1       microcode read (240 ps budgeted clock-to-output), captured in the instruction register
+S2     2       decode, scoreboard and stall check, register addresses registered
+S3     3       register read and bypass into the three operand registers, in exactly one cycle
+S4     4       ALU, branch resolution, dispatch to a shared unit, store path and completion queue
+S5     5       write port 0, next PC
+====== ======= =================================================================================================
+
+Fetch to ALU register write takes 6 cycles, inside the limit of 7. A thread's next slot comes THREADS cycles later, after its
+previous result is written and its branch resolved, so there is no hazard between a thread's own instructions and no branch
+prediction. The bypass in S3 covers writes on ports 0 and 1 that land in the same cycle as the read.
+
+An instruction that cannot proceed is dropped at S2 and fetched again in the thread's next slot. It is dropped when:
+
+1. a register it reads or writes is pending on the scoreboard, unless that register's port 1 writeback is granted in this cycle;
+2. it is an AES command and the thread's AES entry is busy, or it reads a record beat and the thread has none unread, or it feeds
+   GHASH and the thread's GHASH entry is full;
+3. it is a MAC command and the thread's MAC entry is busy;
+4. it is a load or store and the thread's store-path entry or AES entry is busy, or it is an AES command that reads or writes a state
+   word and the thread's store-path entry is busy;
+5. it accesses state word 2 or 3 (H or Y) while the thread has a GHASH block queued, in the MAC, or not yet written back;
+6. it is a CMPL and the completion queue is full.
+
+The scoreboard holds one pending bit per thread and register. The bit is set when a load, a multiply or a Montgomery iteration
+passes S2, and it is cleared by the port 1 write. A register counts as ready in S2 when its port 1 writeback is granted in that cycle,
+so its write lands while the instruction is in S3 and the bypass delivers it. Checking the destination too keeps ports 0 and 1 from
+writing one register in one cycle.
+
+4. Instruction set
+==================
+
+4.1 Format
+----------
+
+A microinstruction is 64 bits wide, with the fields in the following table. Registers r0 to r7 are the thread's own, and none is
+hard-wired. Fields that an instruction does not use must be zero. An unknown opcode executes as NOP.
+
+======== ========
+Bits     Field
+======== ========
+[63:58]  opcode
+[57:55]  rd
+[54:52]  rs1
+[51:49]  rs2
+[48:46]  rs3
+[45:32]  zero
+[31:0]   imm
+======== ========
+
+4.2 ALU
+-------
+
+Opcodes 0x00 to 0x1F write rd through port 0 in S5. Operand A is rs1. Operand B is rs2, or imm when opcode bit 4 is set (the
+immediate forms, written with an ``I`` suffix). The function is opcode bits [3:0], as the following table gives.
+
+==== ======= ================================================
+Fn   Name    Result
+==== ======= ================================================
+0x0  ADD     A + B
+0x1  SUB     A - B
+0x2  AND     A and B
+0x3  OR      A or B
+0x4  XOR     A xor B
+0x5  SHL     A shifted left by B[4:0]
+0x6  SHR     A shifted right by B[4:0], logical
+0x7  SRA     A shifted right by B[4:0], arithmetic
+0x8  ROL     A rotated left by B[4:0]
+0x9  ROR     A rotated right by B[4:0]
+0xA  SLTU    1 if A < B unsigned, else 0
+0xB  SLT     1 if A < B signed, else 0
+0xC  SEQ     1 if A = B, else 0
+0xD  BYTE    byte B[1:0] of A, zero-extended (byte 0 is A[7:0])
+0xE  BSWAP   A with its four bytes reversed
+0xF  MOV     B (``LI rd, imm`` is opcode 0x1F)
+==== ======= ================================================
+
+4.3 Control
+-----------
+
+Branches resolve in S4. The branch target is imm[7:0]. Otherwise the next PC is PC + 1, modulo 256. The control instructions are
+listed in the following table.
+
+====== ====== ===============================================================================
+Op     Name   Action
+====== ====== ===============================================================================
+0x20   NOP
+0x21   JMP    jump
+0x22   BEQ    jump if rs1 = rs2
+0x23   BNE    jump if rs1 differs from rs2
+0x24   BLTU   jump if rs1 < rs2, unsigned
+0x25   BZ     jump if rs1 = 0
+0x26   BNZ    jump if rs1 differs from 0
+0x27   HALT   the thread stops itself, as a stop request does
+0x28   CMPL   completion word {imm[15:12], thread, rs1[7:0]}, with imm[15:12] from 1 to 7
+====== ====== ===============================================================================
+
+4.4 State store
+---------------
+
+A thread reaches its own 16 state words (address thread x 16 + word) with the instructions in the following table. The word is
+imm[3:0] and the lane imm[5:4].
+
+====== ====== ================================================================================
+Op     Name   Action
+====== ====== ================================================================================
+0x30   LDS    rd = lane of the word, written back through port 1
+0x31   STS    lane of the word = rs3, a read-modify-write of two port cycles
+0x32   SCLR   word = 0
+====== ====== ================================================================================
+
+The state words of a thread are used as the following table gives. Only words 1, 2 and 3 have a meaning to the engine itself.
+
+====== ================================== =============================================
+Word   Contents                           Engine use
+====== ================================== =============================================
+0      J0, the pre-counter block
+1      counter block                      read and incremented by counter commands
+2      H, the hash key                    read by GHASH
+3      Y, the GHASH accumulator           read and written by GHASH
+4      length block
+5      copy of the record header
+6      salt in lane 3
+7-15   free for the microcode
+====== ================================== =============================================
+
+4.5 MAC
+-------
+
+The MAC instructions are given in the following table. Each writes rd through port 1.
+
+====== ========= =====================================================================
+Op     Name      rd =
+====== ========= =====================================================================
+0x38   MULLO     low 32 bits of rs1 x rs2, unsigned integer
+0x39   MULHI     high 32 bits of rs1 x rs2
+0x3A   CLMULLO   low 32 bits of the carry-less product of rs1 and rs2
+0x3B   CLMULHI   high 32 bits of the carry-less product (bit 63 is always 0)
+0x3C   MONT      one Montgomery outer iteration; rd = t_top after it
+====== ========= =====================================================================
+
+MONT works on context imm[0] with s = imm[15:8] limbs (1 to 128) and iteration index i = rs1[6:0]. Operand A, multiplicand B,
+modulus N and result T of context *c* lie in the four MAC stores at words 64c to 64c + 63. A word holds two 32-bit limbs, limb 2w in
+bits [31:0] of word w, with limb 0 the least significant. One iteration follows CIOS:
+
+* t = T + a_i x B
+* m = t_0 x n0' mod 2^32
+* T = (t + m x N) / 2^32
+
+T has s + 1 limbs. Limbs 0 to s - 1 are in the result store, and the top limb, which is 0 or 1, is the bit t_top kept in a MAC
+register for each context. Iteration 0 starts from T = 0. After s iterations T = A x B x 2^(-32s) mod N, in the range 0 to 2N - 1,
+with no final subtraction, and t_top is its bit 32s. n0' = -N^(-1) mod 2^32 is loaded for each context by a MAC_N0 packet. An
+iteration holds the multiplier for 2s + 4 cycles or so, and GHASH blocks of other threads run between two iterations.
+
+4.6 AES command
+---------------
+
+Opcode 0x3F sends one command to the AES unit. Its fields are in imm, as the following table gives.
+
+======== =========== ==========================================================================================
+Bits     Field       Values
+======== =========== ==========================================================================================
+[3:0]    slot        key slot 0 to 15
+[4]      aes256      0: 10 rounds, keys 0 to 10; 1: 14 rounds, keys 0 to 14
+[6:5]    cipher      0 none (pass-through), 1 encrypt, 2 decrypt (equivalent inverse cipher)
+[8:7]    in_sel      0 zero block, 1 counter (word 1, which is then incremented), 2 state word in_word, 3 record beat
+[10:9]   xor_sel     0 none, 1 record beat (the same beat if in_sel is 3), 2 state word xor_word
+[12:11]  dest        0 none, 1 egress, 2 state word out_word, 3 egress and state word out_word
+[14:13]  ghash_sel   0 none, 1 the result, 2 the record beat
+[15]     masked      1: only the first rs1[4:0] bytes are valid (16 and above mean all)
+[19:16]  in_word     state word for in_sel 2
+[23:20]  xor_word    state word for xor_sel 2
+[27:24]  out_word    state word for dest 2 and 3
+[28]     first       the egress beat carries start
+[29]     last        the egress beat carries end
+======== =========== ==========================================================================================
+
+The result is the cipher of the input, XORed with the second operand and then masked. Bytes beyond the valid count are zero on egress,
+in the state word and in the GHASH input. A record beat that a command reads is consumed. Decryption expects the slot to hold the
+equivalent inverse cipher's round keys in the order of use. The unit keeps one entry for each thread, busy from dispatch until every
+output of the command has been accepted.
+
+5. Shared units and data paths
+==============================
+
+5.1 Arbitration
+---------------
+
+The AES unit and the MAC each keep one request entry for each thread and take new work round robin over threads whenever they can
+accept it. Results bound for registers (loads and MAC results) wait at their source until the arbiter grants write port 1, round robin
+between sources. The state store port is granted by fixed priority: MAC, then AES, then loads and stores, then configuration.
+
+5.2 128-bit paths
+-----------------
+
+The 128-bit paths bypass the register file. The key bus carries one round key per cycle from the key store to the AES unit. The
+state bus joins the state store with the AES unit (counter, J0, result words), the MAC (H and Y) and the store path. The block bus
+carries AES results to the egress queue and, for GHASH, to the MAC's per-thread queue.
+
+5.3 AES
+-------
+
+The round is two pipeline stages, SubBytes with ShiftRows and then MixColumns with AddRoundKey, and the two blocks in flight alternate
+between them, so one round completes per cycle. The S-boxes compute the inverse in the composite field GF(((2^2)^2)^2), as in
+"Design and Analysis of Area and Energy Efficient Reconfigurable Cryptographic Accelerator for Securing IoT Devices", section 3.1.
+Round keys are stored expanded, 16 slots of 16 words. Decryption uses the equivalent inverse cipher with its own key slot, so both
+directions share the round structure.
+
+5.4 MAC and GHASH
+-----------------
+
+The MAC multiplies 32 x 32 bits per cycle, as integers or carry-less, in three stages (operand select, partial products compressed to
+two rows, carry-save accumulate), following the carry-save Montgomery multiplier of "Design of a Reconfigurable Hardware for
+Efficient Implementation of Secret Key and Public Key Cryptography", section 6.1. A GHASH block is 16 limb products accumulated
+carry-less into 256 bits and reduced by a one-stage XOR network. The GHASH input is always the ciphertext: the AES result when
+encrypting, the record beat when decrypting, and the record beat for AAD, each masked to its valid bytes. A thread's AAD, payload and
+length blocks enter one ordered per-thread queue.
+
+The MAC takes blocks round robin from the per-thread queues. The next block's operands (H, and Y XOR the new block) are loaded into a
+second operand buffer while the current block runs, with priority on the state port, so that the next block's first product issues
+in the cycle after the previous block's last. A thread's next block waits until its own previous Y is out of the reduction stage, and
+that Y is forwarded from the reduction register. One thread alone runs at its own turnaround of about 20 cycles a block. 16 cycles a
+block needs at least two threads with blocks waiting, which eight threads give.
+
+A Montgomery product is issued one outer iteration per command. CIOS needs limbs above the modulus length and the constant n0', which
+do not fit a 4,096-bit context, so the MAC keeps t_top and n0' in registers for each context.
+
+5.5 Throughput
+--------------
+
+Eight threads on AES-128-GCM records keep the multiplier busy at one 128-bit block per 16 cycles. The AES unit then runs 10 rounds per
+16 cycles, and the state store serves about 5 accesses per 16 cycles (counter read and write, H and Y read, Y write).
+
+The throughput figure ``cycles_per_block`` is measured by the workload run of the testbench. Eight threads receive AES-128-GCM
+encryption records of 64 to 1,500 bytes, each sent whole. Each record counts ceil(AAD/16) + ceil(payload/16) + 1 GHASH blocks, and
+its completion word marks its end. The window starts when the last thread completes its first record and ends when the first thread
+completes its last record. The figure is the window's length in cycles divided by the blocks of the records completed inside it.
+The goal is at most 16.
+
+6. Memories
+===========
+
+Every SRAM sits behind a wrapper, and all are clocked by ``clk``. The memories are listed in the following table.
+
+======================== ===================== ============= ====================================================================
+Instance                 Macro                 Size (um)     Contents
+======================== ===================== ============= ====================================================================
+u_ucode                  fakeram_256x64        16.72 x 42.0  microcode, 256 instructions shared by all threads
+u_state                  fakeram_256x128       16.72 x 84.0  thread state, 16 words a thread
+u_keys                   fakeram_256x128       16.72 x 84.0  round keys, 16 slots x 16 words (address slot x 16 + word)
+u_record                 fakeram_256x128       16.72 x 84.0  record buffer, 32 chunks x 8 beats (address chunk x 8 + beat)
+u_mac_operand            fakeregfile_128x64    8.36 x 33.6   operand A, two contexts of 64 words
+u_mac_multiplicand       fakeregfile_128x64    8.36 x 33.6   multiplicand B, two contexts
+u_mac_modulus            fakeregfile_128x64    8.36 x 33.6   modulus N, two contexts
+u_mac_result             fakeregfile_128x64    8.36 x 33.6   result T, two contexts
+======================== ===================== ============= ====================================================================
+
+The 256x128 macro has no write mask, so a 32-bit store into the state store is a read-modify-write that holds the port for two
+cycles. The macros have typical Liberty views only, so the constraints derate them by 10%, and their 218 ps clock-to-output is
+budgeted as 240 ps. The kit's models of these macros are not used in simulation: the project's own behavioural models (sim/models/)
+stand for them.
+
+7. Thread control
+=================
+
+After reset every thread is stopped. THREAD_CONTROL start sets the thread's PC and makes it running. A stop, by THREAD_CONTROL or by
+HALT, stops the thread's fetch at once. The thread is stopped when its instructions have left the pipeline, its AES, MAC and store-path
+entries are idle, its GHASH blocks are hashed and their Y written, and no scoreboard bit of it is set. Its record chunks are then
+freed and completion code 0xB is reported. Its registers and state words keep their values.
+
+8. Reset
+========
+
+``rst_n`` is synchronous and active low. It is registered once at the pin, and that register clears ``ingress_ready``,
+``egress_valid`` and ``completion_valid`` directly, so the ports are quiet from the second cycle after ``rst_n`` is first sampled low.
+A beat moved in the cycle before is lost. The rest of the engine gets a copy one register later, on control registers only, and every
+clock gate's enable is forced on during reset so that gated registers see it.
+
+The minimum reset is 8 cycles. Two cycles go to the reset registers, and six cover the pipeline and the longest handshake whose
+control state must clear. SRAM contents survive reset.
+
+9. Clocking and test
+====================
+
+There is one clock, ``clk``. Mode ``func`` runs it at 1.0343 ns and mode ``shift`` (scan shift, ``scan_enable`` = 1) at 5.0 ns.
+Setup uncertainty is 31 ps and hold uncertainty 8 ps in both. Derates are 5% early and late on cells and nets, and 10% on the SRAM
+macros. Port drivers are ``BUFx2_ASAP7_75t_R``, with 4 fF loads on ingress and completion and 10 fF on egress.
+
+Clock gates are ``cpe_clock_gate`` wrappers around the kit's integrated clock gate, with its test enable on ``scan_enable``: one for
+each register of the register file, and one each for the AES unit, the MAC and the egress queue. The tree is built from a root near
+the die centre with wires estimated on M5. The SRAM clock pins are hung on the register tree after it is built. The planned figures
+at SS are an insertion delay of at most 300 ps and a skew of at most 30 ps between registers on port paths.
+
+Every flip-flop is replaced by its scan twin after synthesis and stitched into 8 chains, balanced within 5% by count and ordered by
+placement. No chain ends on the first register of the reset pipeline.
+
+10. Floorplan
+=============
+
+10.1 Outline and utilization
+----------------------------
+
+The trial outline is 180 x 138 um (1.30:1, wider than tall). The southwest keep-out for the process and thermal monitor is a fifth
+of the width by a quarter of the height, 36 x 34.5 um, with no rows, cells, taps or macros, and routing blockages on M1 to M4. M5 and
+above may cross it.
+
+Utilization is the cell, tap and macro area over the core area less the keep-out, with a target of 54%. The keep-out is unusable core,
+so it is left out of the base. The sign-off tool's utilization counts the whole core and reads about 0.95 of this figure. The eight
+macros take 6,039 um2 (three of 1,404.5, one of 702.2 and four of 280.9). At 54% of the 23,598 um2 of die less keep-out, about
+6,700 um2 remain for standard cells, or 0.134 um2 a cell at 50,000 cells. The outline is fixed at RTL freeze from the synthesized
+area.
+
+10.2 Macros
+-----------
+
+Data flows west to east. Macros are placed by script, flush with the north core edge, with their pins (all on one long edge, M4)
+facing the logic that uses them, as the following table gives.
+
+=================================== ======================== ============= ===================
+Macro                               x (um)                   Orientation   Pins face
+=================================== ======================== ============= ===================
+u_record                            0 to 16.7                MY            east, ingress
+u_ucode                             36 to 52.7               MY            east, sequencer
+u_keys                              68 to 84.7               MY            east, AES
+u_state                             116 to 132.7             R0            west, AES
+u_mac_operand, u_mac_modulus        132.7 to 141.1, stacked  MY            east, MAC
+u_mac_multiplicand, u_mac_result    171.6 to 180, stacked    R0            west, MAC
+=================================== ======================== ============= ===================
+
+The AES unit sits in the 31 um channel between the key and state stores, so the key and state buses are short and run far from the
+keep-out. The sequencer sits between the microcode store and the key store and below the microcode store. The register file, ALU,
+arbiter and store path take the centre of the south band (x 36 to 136, y 0 to 54), beside the operand ports of the ALU, AES and MAC.
+The MAC sits in the 30 um channel between its four stores in the northeast corner and spreads south to y 54. The egress queue and
+completion logic sit in the southeast corner.
+
+10.3 Pins
+---------
+
+Ingress pins are on the west edge above the keep-out, on M6 where they pass over u_record. Egress and completion pins are on the east
+edge below the MAC stores. ``clk``, ``rst_n`` and the scan pins are on the south edge east of the keep-out.
+
+11. Power
+=========
+
+The grid keeps the kit's M1 and M2 followpins and M5 and M6 straps, adds M7 straps and an M8 and M9 mesh, and presents VDD and VSS as
+M9 block pins. Macro grids join each macro's M4 supply pins from M5. Signals route on M2 to M7, and M8 and M9 carry power only.
+Static IR drop must stay within 2.5% of the supply on each rail. For the drop analysis the macros draw 4 mW per 256x128, 2.5 mW for the
+256x64 and 2 mW per 128x64.
+
+12. Verification
+================
+
+The Python reference model (model/) is bit-exact for AES, GHASH, GCM, Montgomery products, the ALU and the engine at instruction
+level, which turns an ingress stream into the expected egress and completion streams. Its generator writes the test cases
+(tests/cases/) and the microcode programs. Known-answer figures from FIPS-197 and the GCM specification are kept in tests/fixtures/
+with their citations. The self-checking testbench (tb/) compares every egress beat and completion word with the model's streams.
