@@ -440,6 +440,7 @@ def build_rules():
 
     # stopped and invalid threads
     case.stop(3)
+    case.drain()
     case.record(3, [gcm_header(0, 16, 0, 0, 0, 0x33, bytes(8)), 0])
     case.record(9, [gcm_header(0, 0, 0, 0, 0, 0x99, bytes(8))])
     case.stop(3)
