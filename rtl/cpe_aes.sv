@@ -210,7 +210,8 @@ module cpe_aes #(
 
   logic [1:0]              gather_cipher;
   logic [1:0]              gather_in_sel;
-  logic [1:0]              gather_xor_sel;
+  logic                    gather_in_beat;
+  logic                    gather_xor_beat;
   logic                    gather_pops;
   logic                    gather_ready;
   logic                    gather_state_req;
@@ -222,8 +223,7 @@ module cpe_aes #(
 
   assign gather_cipher  = gather_command[FIELD_CIPHER +: 2];
   assign gather_in_sel  = gather_command[FIELD_IN_SEL +: 2];
-  assign gather_xor_sel = gather_command[FIELD_XOR_SEL +: 2];
-  assign gather_pops    = gather_in_sel == IN_BEAT || gather_xor_sel == XOR_BEAT;
+  assign gather_pops    = gather_in_beat || gather_xor_beat;
 
   assign gather_ready = gather_valid && !gather_scheduled
                      && !gather_in_read && !gather_xor_read && !gather_count_write
@@ -245,7 +245,7 @@ module cpe_aes #(
   end
 
   // GHASH input of a record beat goes out as soon as the beat is held
-  assign gather_beat = ((gather_xor_sel == XOR_BEAT) ? gather_xor : gather_in)
+  assign gather_beat = (gather_xor_beat ? gather_xor : gather_in)
                      & (gather_pops ? byte_mask(gather_bytes) : '0);
 
   logic output_ghash;
@@ -316,16 +316,18 @@ module cpe_aes #(
   always_ff @(posedge clk) begin
     if (gather_start) begin
       gather_thread  <= pick;
-      gather_command <= pick_command;
-      gather_bytes   <= pick_bytes;
+      gather_command  <= pick_command;
+      gather_bytes    <= pick_bytes;
+      gather_in_beat  <= pick_in_sel == IN_BEAT;
+      gather_xor_beat <= pick_xor_sel == XOR_BEAT;
       gather_in      <= '0;
       gather_xor     <= '0;
     end else begin
-      if (capture_in || (beat_data_valid && gather_in_sel == IN_BEAT)) begin
-        gather_in <= (gather_in_sel == IN_BEAT) ? beat_data : state_rdata;
+      if (capture_in || (beat_data_valid && gather_in_beat)) begin
+        gather_in <= gather_in_beat ? beat_data : state_rdata;
       end
-      if (capture_xor || (beat_data_valid && gather_xor_sel == XOR_BEAT)) begin
-        gather_xor <= (gather_xor_sel == XOR_BEAT) ? beat_data : state_rdata;
+      if (capture_xor || (beat_data_valid && gather_xor_beat)) begin
+        gather_xor <= gather_xor_beat ? beat_data : state_rdata;
       end
     end
   end
@@ -424,13 +426,13 @@ module cpe_aes #(
 
   // Round key address for slot B's next stage B cycle
   always_ff @(posedge clk) begin
-    slot_b_entry   <= slot_a_entry;
-    slot_b_final   <= slot_a_final;
-    slot_b_round   <= slot_a_round;
-    slot_b_aes256  <= slot_a_aes256;
-    slot_b_decrypt <= slot_a_decrypt;
-    slot_b_key     <= slot_a_key;
-    slot_b_buffer  <= slot_a_buffer;
+    slot_b_entry       <= slot_a_entry;
+    slot_b_final       <= slot_a_final;
+    slot_b_round       <= slot_a_round;
+    slot_b_aes256      <= slot_a_aes256;
+    slot_b_decrypt     <= slot_a_decrypt;
+    slot_b_key         <= slot_a_key;
+    slot_b_buffer      <= slot_a_buffer;
     slot_b_encrypt_mix <= !slot_a_entry && !slot_a_decrypt;
     slot_b_decrypt_mix <= !slot_a_entry && slot_a_decrypt;
     if (block_enter) begin

@@ -92,11 +92,13 @@ module cpe_mac #(
   logic        slot_free;
   logic        ghash_issue;
   logic        command_go;
+  logic        ghash_idle;
   logic        prefer_ghash;
 
   assign slot_free   = ~block_active & ~command_busy;
   assign ghash_issue = block_active | (slot_free & block_ready & (prefer_ghash | ~command_ready));
   assign command_go  = slot_free & command_ready & ~(block_ready & prefer_ghash);
+  assign ghash_idle  = ~block_active & ~block_ready;
 
   // A waiting command runs after each block, so Montgomery iterations and GHASH blocks alternate
   always_ff @(posedge clk) begin
@@ -225,6 +227,7 @@ module cpe_mac #(
     .command_ready              (command_ready),
     .command_busy               (command_busy),
     .command_go                 (command_go),
+    .ghash_idle                 (ghash_idle),
     .op_valid                   (command_valid),
     .op_a                       (command_a),
     .op_b                       (command_b),

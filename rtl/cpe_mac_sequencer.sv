@@ -64,6 +64,7 @@ module cpe_mac_sequencer #(
   output logic               command_ready,
   output logic               command_busy,
   input  logic               command_go,
+  input  logic               ghash_idle,
 
   output logic               op_valid,
   output logic [31:0]        op_a,
@@ -195,6 +196,11 @@ module cpe_mac_sequencer #(
   logic               command_mont;
   logic               index_nonzero;
   logic               result_taken;
+  logic               direct;
+
+  // A MUL or CLMUL that finds the MAC idle enters operand select straight from dispatch, so its result
+  // reaches port 1 before the thread's next slot reads it. Its entry is still written and marks the thread busy.
+  assign direct = mac_dispatch_valid & ~mac_dispatch_op[2] & (state == IDLE) & ~(|entry_valid) & ghash_idle;
 
   cpe_mac_round_robin #(
     .WIDTH (THREADS)
@@ -238,6 +244,10 @@ module cpe_mac_sequencer #(
       command_index   <= grant_index;
       command_limbs   <= grant_limbs;
       command_context <= grant_context;
+    end else if (direct) begin
+      command_thread  <= mac_dispatch_thread;
+      command_op      <= mac_dispatch_op;
+      command_rd      <= mac_dispatch_rd;
     end
   end
 
@@ -271,11 +281,13 @@ module cpe_mac_sequencer #(
       state      <= IDLE;
       slot_taken <= 1'b0;
     end else begin
-      slot_taken <= step_now;
+      slot_taken <= step_now | direct;
       case (state)
         IDLE: begin
           if (command_grant_valid) begin
             state <= SELECT;
+          end else if (direct) begin
+            state <= mac_dispatch_op[0] ? RUN : DRAIN;
           end
         end
         SELECT: begin
@@ -300,6 +312,8 @@ module cpe_mac_sequencer #(
   always_ff @(posedge clk) begin
     if (step_now) begin
       step <= step_index + 9'd1;
+    end else if (direct) begin
+      step <= 9'd2;
     end
   end
 
@@ -476,6 +490,13 @@ module cpe_mac_sequencer #(
   // ==========================================================================
 
   logic       e_valid;
+  logic       e_carryless;
+  logic       e_accumulate;
+  logic       e_clear;
+  logic       e_shift;
+  logic       e_retire;
+  logic       e_peek;
+  logic       e_peek_factor;
   logic [2:0] e_a_source;
   logic [2:0] e_b_source;
   logic       e_limb;
@@ -488,9 +509,15 @@ module cpe_mac_sequencer #(
     if (!rst_n) begin
       e_valid <= 1'b0;
     end else begin
-      e_valid <= step_now & d_valid;
+      e_valid <= (step_now & d_valid) | direct;
     end
   end
+
+  // A direct start loads step 1 of its command here, the shift and retirement of the low limb. The
+  // step decode is left out of that path because it drives the store read addresses.
+  logic [2:0] direct_destination;
+
+  assign direct_destination = mac_dispatch_op[0] ? DST_NONE : DST_RESULT;
 
   always_ff @(posedge clk) begin
     e_a_source     <= step_now ? d_a_source : A_ZERO;
@@ -499,17 +526,25 @@ module cpe_mac_sequencer #(
     e_add_store    <= step_now & d_add_store;
     e_add_top      <= step_now & d_add_top;
     e_word         <= limb[6:1];
-    e_destination  <= step_now ? d_destination : DST_NONE;
-    op_carryless   <= d_carryless;
-    op_accumulate  <= d_accumulate;
-    op_clear       <= d_clear;
-    op_shift       <= d_shift;
-    op_retire      <= d_retire;
-    op_peek        <= d_peek;
-    op_peek_factor <= d_peek_factor;
+    e_destination  <= direct ? direct_destination : step_now ? d_destination : DST_NONE;
+    e_carryless    <= d_carryless;
+    e_accumulate   <= direct | d_accumulate;
+    e_clear        <= ~direct & d_clear;
+    e_shift        <= direct | d_shift;
+    e_retire       <= direct | d_retire;
+    e_peek         <= ~direct & d_peek;
+    e_peek_factor  <= ~direct & d_peek_factor;
   end
 
-  assign op_valid = e_valid;
+  // Direct start, step 0 of the dispatched command
+  assign op_valid       = e_valid | direct;
+  assign op_carryless   = direct ? mac_dispatch_op[1] : e_carryless;
+  assign op_accumulate  = direct | e_accumulate;
+  assign op_clear       = direct | e_clear;
+  assign op_shift       = ~direct & e_shift;
+  assign op_retire      = ~direct & e_retire;
+  assign op_peek        = ~direct & e_peek;
+  assign op_peek_factor = ~direct & e_peek_factor;
 
   // a_i is read again for every a_i*b_j, since Montgomery leaves the operand store's read port idle otherwise
   logic [31:0] operand_limb;
@@ -529,23 +564,31 @@ module cpe_mac_sequencer #(
   assign operand_limb = command_index[0] ? operand_read_data[63:32] : operand_read_data[31:0];
 
   always_comb begin
-    case (e_a_source)
-      A_STORE:  op_a = operand_limb;
-      A_RETIRE: op_a = retired;
-      A_FACTOR: op_a = factor;
-      A_ENTRY:  op_a = command_entry_a;
-      default:  op_a = 32'd0;
-    endcase
+    if (direct) begin
+      op_a = mac_dispatch_a;
+    end else begin
+      case (e_a_source)
+        A_STORE:  op_a = operand_limb;
+        A_RETIRE: op_a = retired;
+        A_FACTOR: op_a = factor;
+        A_ENTRY:  op_a = command_entry_a;
+        default:  op_a = 32'd0;
+      endcase
+    end
   end
 
   always_comb begin
-    case (e_b_source)
-      B_STORE:   op_b = e_limb ? multiplicand_read_data[63:32] : multiplicand_read_data[31:0];
-      B_MODULUS: op_b = e_limb ? modulus_read_data[63:32] : modulus_read_data[31:0];
-      B_INVERSE: op_b = inverse[command_context];
-      B_ENTRY:   op_b = command_entry_b;
-      default:   op_b = 32'd0;
-    endcase
+    if (direct) begin
+      op_b = mac_dispatch_b;
+    end else begin
+      case (e_b_source)
+        B_STORE:   op_b = e_limb ? multiplicand_read_data[63:32] : multiplicand_read_data[31:0];
+        B_MODULUS: op_b = e_limb ? modulus_read_data[63:32] : modulus_read_data[31:0];
+        B_INVERSE: op_b = inverse[command_context];
+        B_ENTRY:   op_b = command_entry_b;
+        default:   op_b = 32'd0;
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -606,7 +649,7 @@ module cpe_mac_sequencer #(
   logic        wb_load;
 
   assign result_word_write = r_destination == DST_HIGH || r_destination == DST_SINGLE;
-  assign wb_load           = r_destination == DST_TOP || r_destination == DST_RESULT;
+  assign wb_load           = a_destination == DST_TOP || a_destination == DST_RESULT;
 
   cpe_clock_gate u_low_gate (
     .clk         (clk),
@@ -633,7 +676,8 @@ module cpe_mac_sequencer #(
     end
   end
 
-  // Port 1 result, held in the retirement register because no command starts before it is taken
+  // Port 1 result, valid with the retirement register it reads and held there because no command
+  // starts before it is taken
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
