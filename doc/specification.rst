@@ -69,7 +69,7 @@ An instruction that cannot proceed is dropped at S2 and fetched again in the thr
    GHASH and the thread's GHASH entry is full;
 3. it is a MAC command and the thread's MAC entry is busy;
 4. it is a load or store and the thread's store-path entry or AES entry is busy, or it is an AES command that reads or writes a state
-   word and the thread's store-path entry is busy;
+   word or feeds GHASH (which reads Y) and the thread's store-path entry is busy;
 5. it accesses state word 2 or 3 (H or Y) while the thread has a GHASH block queued, in the MAC, or not yet written back;
 6. it is a CMPL and the completion queue is full.
 
@@ -283,10 +283,12 @@ Eight threads on AES-128-GCM records keep the multiplier busy at one 128-bit blo
 16 cycles, and the state store serves about 5 accesses per 16 cycles (counter read and write, H and Y read, Y write).
 
 The throughput figure ``cycles_per_block`` is measured by the workload run of the testbench. Eight threads receive AES-128-GCM
-encryption records of 64 to 1,500 bytes, each sent whole. Each record counts ceil(AAD/16) + ceil(payload/16) + 1 GHASH blocks, and
-its completion word marks its end. The window starts when the last thread completes its first record and ends when the first thread
-completes its last record. The figure is the window's length in cycles divided by the blocks of the records completed inside it.
-The goal is at most 16.
+encryption records of 64 to 1,500 bytes, each sent whole. Each record counts ceil(AAD/16) + ceil(payload/16) + 1 GHASH blocks. The
+window starts when the last thread completes its first record and ends when the first thread completes its last record, so it leaves
+out each thread's first and last record. The figure is the window's length in cycles divided by the blocks hashed inside it. A block
+is dated by the egress beat that carries it: the header echo dates the record's AAD blocks, each payload beat its own block, and the
+tag beat the length block. GHASH trails these beats by a bounded delay, which is about equal at both ends of the window, so the
+dating error is a fraction of a percent. The MAC's own limit is exactly 16 cycles a block, and the goal is at most 16.
 
 6. Memories
 ===========

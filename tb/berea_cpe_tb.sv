@@ -89,7 +89,7 @@ module berea_cpe_tb;
   int    completion_count;
   int    cycle_limit;
 
-  // expected stream cursors, one queue per thread plus the configuration replies
+  // expected stream cursors, per thread and for configuration replies
   int egress_next        [QUEUES];
   int egress_ordinal     [QUEUES];
   int completion_next    [THREAD_TAGS];
@@ -104,6 +104,13 @@ module berea_cpe_tb;
   int          record_blocks [RECORD_DEPTH];
   longint      record_done   [RECORD_DEPTH];
   int          record_cursor [THREAD_TAGS];
+  int          record_aad    [RECORD_DEPTH];
+
+  // hashed blocks, dated by the egress beat that carries each one
+  int          output_cursor [THREAD_TAGS];
+  int          hashed_count;
+  longint      hashed_cycle  [RECORD_DEPTH];
+  int          hashed_blocks [RECORD_DEPTH];
 
   // thread 0 completion times for the dependent case
   int     thread0_seen;
@@ -305,12 +312,16 @@ module berea_cpe_tb;
         record_thread[record_count] = int'(ingress_lines[i][131:128]);
         record_tag[record_count]    = ingress_lines[i][47:40];
         record_blocks[record_count] = (aad_bytes + 15) / 16 + (payload_bytes + 15) / 16 + 1;
+        record_aad[record_count]    = (aad_bytes + 15) / 16;
         record_done[record_count]   = -1;
         record_count++;
       end
     end
-    for (int t = 0; t < THREAD_TAGS; t++)
+    for (int t = 0; t < THREAD_TAGS; t++) begin
       record_cursor[t] = 0;
+      output_cursor[t] = 0;
+    end
+    hashed_count = 0;
   endtask
 
   // ==========================================================================
@@ -411,10 +422,13 @@ module berea_cpe_tb;
         if (record_done[last_record[t]] < window_end)
           window_end = record_done[last_record[t]];
       end
+    // Blocks hashed inside the window. The header echo dates a record's AAD
+    // blocks, each payload beat its own block, and the tag beat the length
+    // block, so records that straddle the window's ends count in part.
     blocks = 0;
-    for (int r = 0; r < record_count; r++)
-      if (record_done[r] > window_start && record_done[r] <= window_end)
-        blocks += longint'(record_blocks[r]);
+    for (int e = 0; e < hashed_count; e++)
+      if (hashed_cycle[e] > window_start && hashed_cycle[e] <= window_end)
+        blocks += longint'(hashed_blocks[e]);
     if (record_count == 0 || window_end <= window_start || blocks == 0) begin
       fail($sformatf("case %s has no steady-state window (%0d records, cycles %0d to %0d)",
                      case_name, record_count, window_start, window_end));
@@ -466,6 +480,29 @@ module berea_cpe_tb;
     egress_next[queue] = find_egress(queue, index + 1);
     egress_ordinal[queue]++;
     egress_received++;
+    if (measure_blocks && !beat[132])
+      date_hashed_blocks(int'(beat[131:128]), beat[134]);
+  endtask
+
+  task automatic date_hashed_blocks(input int thread, input bit first);
+    int blocks;
+    blocks = 1;
+    if (first) begin
+      blocks = 0;
+      for (int r = output_cursor[thread]; r < record_count; r++)
+        if (record_thread[r] == thread) begin
+          blocks               = record_aad[r];
+          output_cursor[thread] = r + 1;
+          break;
+        end
+    end
+    if (hashed_count == RECORD_DEPTH) begin
+      fail($sformatf("case %s has more than %0d output beats to date", case_name, RECORD_DEPTH));
+      return;
+    end
+    hashed_cycle[hashed_count]  = cycle;
+    hashed_blocks[hashed_count] = blocks;
+    hashed_count++;
   endtask
 
   task automatic take_completion(input logic [15:0] word);
