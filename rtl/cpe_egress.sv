@@ -123,7 +123,6 @@ module cpe_egress #(
 
   logic  output_load;
   logic  queue_available;
-  beat_t output_beat;
 
   assign output_load     = !egress_valid || egress_ready;
   assign queue_available = queue_write != queue_read;
@@ -144,17 +143,33 @@ module cpe_egress #(
     end
   end
 
+  beat_t        next_beat;
+  logic [6:0]   output_flags;
+  logic [127:0] output_data;
+
+  assign next_beat = queue_entry[queue_read[1:0]];
+
+  // The flags are control outputs and must be known from reset on, so they
+  // are cleared with egress_valid. The data is loaded only with a beat.
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      output_beat <= queue_entry[queue_read[1:0]];
+    if (!rst_pin_n) begin
+      output_flags <= '0;
+    end else if (output_load && queue_available) begin
+      output_flags <= {next_beat.config_beat, next_beat.first, next_beat.last, next_beat.thread};
     end
   end
 
-  assign egress_config = output_beat.config_beat;
-  assign egress_start  = output_beat.first;
-  assign egress_end    = output_beat.last;
-  assign egress_thread = output_beat.thread;
-  assign egress_data   = output_beat.data;
+  always_ff @(posedge clk) begin
+    if (output_load && queue_available) begin
+      output_data <= next_beat.data;
+    end
+  end
+
+  assign egress_config = output_flags[6];
+  assign egress_start  = output_flags[5];
+  assign egress_end    = output_flags[4];
+  assign egress_thread = output_flags[3:0];
+  assign egress_data   = output_data;
 
   // ==========================================================================
   // Hardware event select

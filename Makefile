@@ -1,0 +1,124 @@
+# ============================================================================
+# Makefile : synthesis, bench and layout stages of the engine
+# ============================================================================
+
+BUILD     ?= build
+NUM_CORES ?= 4
+
+FLOW_DIR  = $(BUILD)/flow
+SYNTH_DIR = $(FLOW_DIR)/results/asap7/berea_cpe/base
+SDC       = constraints/berea_cpe.sdc
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the scan swap.
+# ABC takes the three threshold flavours as equal in area and mixed them
+# freely (35% SLVT, and slower than LVT alone), so synthesis maps to LVT and
+# leaves RVT and SLVT to the later stages.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(abspath $(FLOW_DIR)) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: synth synth-timing cells bench floorplan pdn scan place clean model cases \
+        early check-floorplan four-state scan-shift regfile-report slvt-share ci
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/1_synth.odb
+
+$(SYNTH_DIR)/1_synth.odb: design.json flow/config.mk $(SDC) $(wildcard rtl/*.sv)
+	$(ORFS) synth
+
+cells: $(SYNTH_DIR)/1_synth.odb
+	SYNTH_ODB=$< openroad -exit -no_splash flow/scripts/cells.tcl
+
+synth-timing: $(SYNTH_DIR)/1_synth.odb
+	SYNTH_ODB=$< SDC_FILE=$(SDC) openroad -exit -no_splash flow/scripts/synth_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Model and bench
+# ----------------------------------------------------------------------------
+model:
+	python3 -m pytest -q tests/test_model.py
+
+# The committed cases must be what the generator writes.
+cases:
+	python3 -m model.gen_cases
+	git diff --exit-code --stat tests/cases
+
+bench:
+	signoff run signoff/berea_cpe.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+
+mutants:
+	signoff run signoff/berea_cpe.toml --only mutants --out $(BUILD)/signoff_mutants
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+STAGE = BUILD_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) FLOW_THREADS=$(NUM_CORES) \
+        NETLIST=$(SYNTH_DIR)/1_2_yosys.v \
+        FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb \
+        PDN_ODB=$(FLOW_DIR)/pdn.odb \
+        SCAN_ODB=$(FLOW_DIR)/scan.odb \
+        PLACED_ODB=$(FLOW_DIR)/placed.odb
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+scan:      $(FLOW_DIR)/scan.odb
+place:     $(FLOW_DIR)/placed.odb
+
+$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/1_synth.odb flow/scripts/floorplan.tcl
+	$(STAGE) openroad -exit -no_splash flow/scripts/floorplan.tcl
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb flow/scripts/pdn.tcl
+	$(STAGE) openroad -exit -no_splash flow/scripts/pdn.tcl
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb flow/scripts/scan.tcl
+	$(STAGE) openroad -exit -no_splash flow/scripts/scan.tcl
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/scan.odb flow/scripts/place.tcl
+	$(STAGE) openroad -exit -no_splash flow/scripts/place.tcl
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+CHECK_ODB ?= $(FLOW_DIR)/placed.odb
+
+early: $(FLOW_DIR)/placed.odb
+	signoff run signoff/berea_cpe.toml --early $(FLOW_DIR)/placed.odb --out $(BUILD)/signoff_early
+
+check-floorplan: $(FLOW_DIR)/placed.odb
+	PLACED_ODB=$(FLOW_DIR)/placed.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+
+four-state:
+	scripts/four_state.sh
+
+scan-shift: $(CHECK_ODB)
+	scripts/scan_shift.sh $(CHECK_ODB)
+
+regfile-report: $(CHECK_ODB)
+	REGFILE_DB=$(CHECK_ODB) REGFILE_SPEF_SS=$(SPEF_SS) REGFILE_SPEF_FF=$(SPEF_FF) SDC_FILE=$(SDC) \
+	  FLOW_THREADS=$(NUM_CORES) openroad -exit -no_splash scripts/regfile_report.tcl
+
+slvt-share: $(CHECK_ODB)
+	SLVT_DB=$(CHECK_ODB) FLOW_THREADS=$(NUM_CORES) openroad -exit -no_splash scripts/slvt_share.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	$(MAKE) model
+	$(MAKE) cases
+	signoff run signoff/berea_cpe.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) four-state
+	$(MAKE) place NUM_CORES=8
+	$(MAKE) check-floorplan
+	$(MAKE) slvt-share
+	$(MAKE) early
+
+clean:
+	rm -rf $(FLOW_DIR) $(BUILD)/signoff_*

@@ -1,0 +1,163 @@
+# ============================================================================
+# place.tcl : placement, scan chains and repair of berea_cpe
+# ============================================================================
+
+source [file dirname [info script]]/platform.tcl
+
+set scan_db   [env_default SCAN_ODB   $build_dir/scan.odb]
+set placed_db [env_default PLACED_ODB $build_dir/placed.odb]
+set chains    [env_default SCAN_CHAINS 8]
+
+read_db $scan_db
+read_slow_libraries
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+set_flow_parasitics
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+global_placement -timing_driven -routability_driven -density 0.60
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# The flops are cut into as many vertical stripes of equal count as there are
+# chains, west to east, and each stripe is walked south to north in bands of
+# ten rows, alternating direction, so a chain's wires stay short.
+set band_height [expr {10 * 0.27 * [$block getDbUnitsPerMicron]}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+                              [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flops      [lsort -integer -index 1 $flops]
+set flop_count [llength $flops]
+
+# Sort key of a flop: its band first, then x, east to west in odd bands.
+proc serpentine_key {x y} {
+  set band [expr {int($y / $::band_height)}]
+  if {$band % 2} {
+    set x [expr {100000000 - $x}]
+  }
+  return [expr {$band * 1000000000 + $x}]
+}
+
+proc connected_net {object name} {
+  set net [$object getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $object connect $net
+  }
+  return $net
+}
+
+set chain_lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $flop_count / $chains}]
+  set last  [expr {($chain + 1) * $flop_count / $chains - 1}]
+  set keyed {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    lappend keyed [list [serpentine_key $x $y] $inst]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend order [lindex $entry 1]
+  }
+
+  # The pin's reset register must not start or end a chain, since the
+  # crossing check then reads the chain as a path from rst_n.
+  foreach end {0 end} neighbour {1 end-1} {
+    if {[string match *rst_pin_q* [[lindex $order $end] getName]]} {
+      set swap [lindex $order $end]
+      lset order $end [lindex $order $neighbour]
+      lset order $neighbour $swap
+    }
+  }
+
+  set scan_in  [find_port_bit $block scan_in  $chain]
+  set scan_out [find_port_bit $block scan_out $chain]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 20 "berea_cpe has no scan_in or scan_out bit $chain"
+  }
+
+  set previous [connected_net $scan_in [$scan_in getName]]
+  foreach inst $order {
+    set serial_in [$inst findITerm SI]
+    $serial_in disconnect
+    $serial_in connect $previous
+    set previous [connected_net [$inst findITerm QN] "[$inst getName]_qn"]
+  }
+  $scan_out disconnect
+  $scan_out connect $previous
+  lappend chain_lengths [llength $order]
+}
+utl::info FLW 21 "scan chains of $chain_lengths flops"
+
+# The temporary tie and the old scan_out drivers now drive nothing.
+eliminate_dead_logic
+
+# ============================================================================
+# Ties and port buffers
+# ============================================================================
+# One tie cell beside each constant input.
+foreach {pattern port} {TIELOx1_ASAP7_75t_* L TIEHIx1_ASAP7_75t_* H} {
+  foreach tie_cell [get_lib_cells -quiet */$pattern] {
+    set library [get_name [get_property $tie_cell library]]
+    repair_tie_fanout $library/[get_name $tie_cell]/$port
+  }
+}
+
+# Every switching port gets one buffer between its pin and its flop.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Every endpoint is timed by exactly one clock
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  utl::error FLW 30 "the constraints leave paths untimed"
+}
+
+# ============================================================================
+# Repair at the slow corner
+# ============================================================================
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Every supply pin of every cell, new buffers included, is on its net
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  utl::error FLW 31 "[llength $floating] supply pins unconnected: [lrange $floating 0 4]"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+sta::redirect_file_begin $build_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+
+write_db $placed_db
