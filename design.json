@@ -56,7 +56,10 @@
       "+test=backpressure",
       "+test=reset_mid",
       "+test=reset_random",
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2 +stall_percent=90",
+      "+test=reset_mid +seed=2",
+      "+test=reset_random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

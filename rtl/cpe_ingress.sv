@@ -144,45 +144,51 @@ module cpe_ingress #(
   // Skid buffer
   // ==========================================================================
   // Two entries cover the beats in flight behind the registered ready, and a
-  // captured beat goes on directly when the buffer is empty.
+  // captured beat goes on directly when the buffer is empty. Every captured
+  // beat is written to the free entry, whether it is kept or not, so the
+  // wide write enable never waits for the decoder.
 
-  beat_t      skid_entry [2];
+  beat_t      skid_entry_0;
+  beat_t      skid_entry_1;
   logic       skid_read;
-  logic [1:0] skid_count;
-  logic [1:0] skid_count_next;
-  logic       skid_push;
+  logic       skid_write;
+  logic [1:0] skid_valid;
+  logic [1:0] skid_valid_next;
   logic       skid_pop;
   logic       head_valid;
   beat_t      head;
 
-  assign head_valid = skid_count != 2'd0 || capture_valid;
-  assign head       = skid_count != 2'd0 ? skid_entry[skid_read] : capture;
-  assign skid_push  = capture_valid && !(skid_count == 2'd0 && skid_pop);
+  assign head_valid = skid_valid[0] || capture_valid;
+  assign head       = skid_valid[0] ? (skid_read ? skid_entry_1 : skid_entry_0) : capture;
+  assign skid_write = skid_read ^ (skid_valid[0] && !skid_valid[1]);
 
   always_comb begin
-    skid_count_next = skid_count;
-    if (skid_push && !(skid_pop && skid_count != 2'd0)) begin
-      skid_count_next = skid_count + 2'd1;
-    end else if (!skid_push && skid_pop && skid_count != 2'd0) begin
-      skid_count_next = skid_count - 2'd1;
+    skid_valid_next = skid_valid;
+    if (capture_valid && !skid_pop) begin
+      skid_valid_next = {skid_valid[0], 1'b1};
+    end else if (skid_pop && !capture_valid) begin
+      skid_valid_next = {1'b0, skid_valid[1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count <= '0;
+      skid_valid <= '0;
       skid_read  <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
-      if (skid_pop && skid_count != 2'd0) begin
+      skid_valid <= skid_valid_next;
+      if (skid_pop && skid_valid[0]) begin
         skid_read <= !skid_read;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_entry[skid_read ^ skid_count[0]] <= capture;
+    if (capture_valid && !skid_write) begin
+      skid_entry_0 <= capture;
+    end
+    if (capture_valid && skid_write) begin
+      skid_entry_1 <= capture;
     end
   end
 
@@ -190,51 +196,76 @@ module cpe_ingress #(
     if (!rst_pin_n) begin
       ingress_ready <= 1'b0;
     end else begin
-      ingress_ready <= rst_n && (2'(skid_count_next) + 2'(ingress_ready) <= 2'd1);
+      ingress_ready <= rst_n && (!skid_valid_next[0] || (!skid_valid_next[1] && !ingress_ready));
     end
   end
 
   // ==========================================================================
   // Record buffer state
   // ==========================================================================
+  // Only the chunk being written is open. Every other chunk in a chain is
+  // closed, and chunk_last holds the index of its final beat.
 
-  logic [CHUNKS-1:0]       chunk_free;
-  logic [3:0]              chunk_fill   [CHUNKS];
-  logic [CHUNKS-1:0]       chunk_closed;
-  logic [3:0]              chunk_owner  [CHUNKS];
-  logic [3:0]              chunk_slot   [CHUNKS];
-  logic [4:0]              chunk_next   [CHUNKS];
+  logic [CHUNKS-1:0]  chunk_free;
+  logic [2:0]         chunk_last   [CHUNKS];
+  logic [INDEX-1:0]   chunk_owner  [CHUNKS];
+  logic [3:0]         chunk_slot   [CHUNKS];
+  logic [4:0]         chunk_next   [CHUNKS];
 
-  logic [4:0]              chain_head   [THREADS];
-  logic [4:0]              chain_tail   [THREADS];
-  logic [THREADS-1:0]      chain_valid;
-  logic [2:0]              read_beat    [THREADS];
+  logic [4:0]         chain_head   [THREADS];
+  logic [4:0]         chain_tail   [THREADS];
+  logic [THREADS-1:0] chain_valid;
+  logic [2:0]         read_beat    [THREADS];
 
-  logic                    free_any;
-  logic [4:0]              free_chunk;
+  logic               write_open;
+  logic [4:0]         write_chunk;
+  logic [2:0]         write_beat;
 
+  logic               spare_valid;
+  logic [4:0]         spare_chunk;
+  logic [CHUNKS-1:0]  spare_select;
+  logic               lowest_any;
+  logic [4:0]         lowest_chunk;
+  logic               other_any;
+  logic [4:0]         other_chunk;
+  logic               chunk_take;
+
+  // The next chunk to open is chosen a cycle ahead and registered, so a
+  // write never waits for the free-list search. A chunk freed in this cycle
+  // becomes the spare one cycle later.
   always_comb begin
-    free_any   = 1'b0;
-    free_chunk = '0;
+    lowest_any   = 1'b0;
+    lowest_chunk = '0;
+    other_any    = 1'b0;
+    other_chunk  = '0;
     for (int c = CHUNKS - 1; c >= 0; c--) begin
+      spare_select[c] = spare_valid && spare_chunk == 5'(c);
       if (chunk_free[c]) begin
-        free_any   = 1'b1;
-        free_chunk = 5'(c);
+        lowest_any   = 1'b1;
+        lowest_chunk = 5'(c);
+      end
+      if (chunk_free[c] && !spare_select[c]) begin
+        other_any   = 1'b1;
+        other_chunk = 5'(c);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= chunk_take ? other_any : lowest_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spare_chunk <= chunk_take ? other_chunk : lowest_chunk;
   end
 
   // ==========================================================================
   // Record beat intake
   // ==========================================================================
-
-  typedef struct packed {
-    logic         first;
-    logic         last;
-    logic [3:0]   thread;
-    logic [3:0]   slot;
-    logic [127:0] data;
-  } write_t;
 
   typedef enum logic [2:0] {
     DECODE_IDLE,
@@ -252,52 +283,77 @@ module cpe_ingress #(
   logic       record_discard;
   logic [3:0] record_thread;
   logic [3:0] record_slot;
-  logic       head_thread_valid;
-  logic       head_stop_hit;
+  logic       record_stop_hit;
   logic       head_refused;
   logic       record_pop;
-  logic       record_keep;
+  logic       record_write;
   logic       record_event;
+  logic       write_new_chunk;
 
-  write_t     pending;
-  logic       pending_valid;
-  logic       pending_drop;
-  logic       pending_fire;
-  logic       pending_new_chunk;
-  logic       pending_free;
-  logic [4:0] write_chunk;
-  logic [3:0] write_beat;
-
-  logic       event_busy;
+  logic        event_busy;
   logic [15:0] event_word;
 
-  assign record_head       = head_valid && !head.config_beat && decode == DECODE_IDLE;
-  assign head_thread_valid = 32'(head.thread) < THREADS;
-  assign head_stop_hit     = stop_done_valid && stop_done_thread == head.thread;
-  assign head_refused      = !head_thread_valid || !thread_running[head.thread[INDEX-1:0]] || head_stop_hit;
+  // The record store is read in the cycle after a pop, and that read wins
+  logic             pop_read;
+  logic [7:0]       pop_address;
 
-  // A start beat opens a record, a beat outside a record is dropped
+  assign record_head     = head_valid && decode == DECODE_IDLE;
+  assign record_stop_hit = stop_done_valid && stop_done_thread == record_thread;
+
+  assign write_new_chunk = head.first || !write_open;
+
+  // A start beat opens a record, a beat outside a record is dropped. The
+  // outcome is worked out for the captured beat and both skid entries at
+  // once and then selected, so it does not wait behind the wide head mux.
+  logic [2:0] source_config;
+  logic [2:0] source_first;
+  logic [3:0] source_thread [3];
+  logic [2:0] option_refused;
+  logic [2:0] option_pop;
+  logic [2:0] option_write;
+  logic [2:0] option_report;
+  logic [1:0] option_pick;
+
+  assign source_config    = {skid_entry_1.config_beat, skid_entry_0.config_beat, capture.config_beat};
+  assign source_first     = {skid_entry_1.first, skid_entry_0.first, capture.first};
+  assign source_thread[0] = capture.thread;
+  assign source_thread[1] = skid_entry_0.thread;
+  assign source_thread[2] = skid_entry_1.thread;
+
   always_comb begin
-    record_pop   = 1'b0;
-    record_keep  = 1'b0;
-    record_event = 1'b0;
-    if (record_head) begin
-      if (head.first) begin
-        if (head_refused) begin
-          record_pop   = !event_busy;
-          record_event = !event_busy;
+    for (int k = 0; k < 3; k++) begin
+      logic stop_hit;
+      logic ready;
+      stop_hit          = stop_done_valid && stop_done_thread == source_thread[k];
+      ready             = !pop_read && (!(source_first[k] || !write_open) || spare_valid);
+      option_refused[k] = 32'(source_thread[k]) >= THREADS
+                       || !thread_running[source_thread[k][INDEX-1:0]] || stop_hit;
+      option_pop[k]     = 1'b0;
+      option_write[k]   = 1'b0;
+      option_report[k]  = 1'b0;
+      if (source_config[k]) begin
+      end else if (source_first[k]) begin
+        if (option_refused[k]) begin
+          option_pop[k]    = !event_busy;
+          option_report[k] = !event_busy;
         end else begin
-          record_pop  = pending_free;
-          record_keep = pending_free;
+          option_pop[k]   = ready;
+          option_write[k] = ready;
         end
-      end else if (!in_record || record_discard || head_stop_hit) begin
-        record_pop = 1'b1;
+      end else if (!in_record || record_discard || stop_hit) begin
+        option_pop[k] = 1'b1;
       end else begin
-        record_pop  = pending_free;
-        record_keep = pending_free;
+        option_pop[k]   = ready;
+        option_write[k] = ready;
       end
     end
   end
+
+  assign option_pick  = skid_valid[0] ? {skid_read, !skid_read} : 2'd0;
+  assign head_refused = option_refused[option_pick];
+  assign record_pop   = record_head && option_pop[option_pick];
+  assign record_write = record_head && option_write[option_pick];
+  assign record_event = record_head && option_report[option_pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +366,7 @@ module cpe_ingress #(
       if (record_pop && head.last) begin
         in_record <= 1'b0;
       end
-      if (stop_done_valid && stop_done_thread == record_thread) begin
+      if (record_stop_hit) begin
         record_discard <= 1'b1;
       end
     end
@@ -326,47 +382,34 @@ module cpe_ingress #(
   // ==========================================================================
   // Record beat write
   // ==========================================================================
-  // Beat pops from the AES unit take the record store first, so a beat waits
-  // here while the port reads.
 
-  assign pending_drop      = pending_valid && stop_done_valid && stop_done_thread == pending.thread;
-  assign pending_new_chunk = pending.first || write_beat == 4'd8;
-  assign pending_fire      = pending_valid && !pending_drop && !beat_pop_valid
-                          && (!pending_new_chunk || free_any);
-  assign pending_free      = !pending_valid || pending_fire || pending_drop;
+  logic [4:0]       fire_chunk;
+  logic [2:0]       fire_beat;
+  logic             fire_close;
+  logic [3:0]       fire_slot;
+  logic [INDEX-1:0] fire_thread;
+
+  assign chunk_take  = record_write && write_new_chunk;
+  assign fire_chunk  = write_new_chunk ? spare_chunk : write_chunk;
+  assign fire_beat   = write_new_chunk ? 3'd0 : write_beat;
+  assign fire_close  = head.last || fire_beat == 3'd7;
+  assign fire_slot   = head.first ? head.data[35:32] : record_slot;
+  assign fire_thread = head.thread[INDEX-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_valid <= 1'b0;
-    end else if (record_keep) begin
-      pending_valid <= 1'b1;
-    end else if (pending_fire || pending_drop) begin
-      pending_valid <= 1'b0;
+      write_open <= 1'b0;
+    end else if (record_write) begin
+      write_open <= !fire_close;
+    end else if (record_stop_hit) begin
+      write_open <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_keep) begin
-      pending.first  <= head.first;
-      pending.last   <= head.last;
-      pending.thread <= head.thread;
-      pending.slot   <= head.first ? head.data[35:32] : record_slot;
-      pending.data   <= head.data;
-    end
-  end
-
-  logic [4:0] fire_chunk;
-  logic [2:0] fire_beat;
-  logic [INDEX-1:0] fire_thread;
-
-  assign fire_chunk  = pending_new_chunk ? free_chunk : write_chunk;
-  assign fire_beat   = pending_new_chunk ? 3'd0 : write_beat[2:0];
-  assign fire_thread = pending.thread[INDEX-1:0];
-
-  always_ff @(posedge clk) begin
-    if (pending_fire) begin
+    if (record_write) begin
       write_chunk <= fire_chunk;
-      write_beat  <= 4'(fire_beat) + 4'd1;
+      write_beat  <= fire_beat + 3'd1;
     end
   end
 
@@ -378,33 +421,33 @@ module cpe_ingress #(
   logic [4:0]       pop_chunk;
   logic [2:0]       pop_beat;
   logic             pop_last;
-  logic             pop_delay;
 
   assign pop_thread = beat_pop_thread[INDEX-1:0];
   assign pop_chunk  = chain_head[pop_thread];
   assign pop_beat   = read_beat[pop_thread];
-  assign pop_last   = chunk_closed[pop_chunk] && (4'(pop_beat) + 4'd1 == chunk_fill[pop_chunk]);
-
-  assign record_ce    = beat_pop_valid || pending_fire;
-  assign record_we    = !beat_pop_valid;
-  assign record_addr  = beat_pop_valid ? {pop_chunk, pop_beat} : {fire_chunk, fire_beat};
-  assign record_wdata = pending.data;
+  assign pop_last   = !(write_open && pop_chunk == write_chunk) && pop_beat == chunk_last[pop_chunk];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pop_delay       <= 1'b0;
+      pop_read        <= 1'b0;
       beat_data_valid <= 1'b0;
     end else begin
-      pop_delay       <= beat_pop_valid;
-      beat_data_valid <= pop_delay;
+      pop_read        <= beat_pop_valid;
+      beat_data_valid <= pop_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop_delay) begin
-      beat_data <= record_rdata;
+    if (beat_pop_valid) begin
+      pop_address <= {pop_chunk, pop_beat};
     end
   end
+
+  assign record_ce    = pop_read || record_write;
+  assign record_we    = !pop_read;
+  assign record_addr  = pop_read ? pop_address : {fire_chunk, fire_beat};
+  assign record_wdata = head.data;
+  assign beat_data    = record_rdata;
 
   // ==========================================================================
   // Chunk lists
@@ -419,11 +462,11 @@ module cpe_ingress #(
       chunk_free <= '1;
     end else begin
       for (int c = 0; c < CHUNKS; c++) begin
-        if (pending_fire && pending_new_chunk && free_chunk == 5'(c)) begin
+        if (chunk_take && spare_select[c]) begin
           chunk_free[c] <= 1'b0;
         end else if (beat_pop_valid && pop_last && pop_chunk == 5'(c)) begin
           chunk_free[c] <= 1'b1;
-        end else if (stop_done_valid && chunk_owner[c] == stop_done_thread) begin
+        end else if (stop_done_valid && chunk_owner[c] == stop_thread) begin
           chunk_free[c] <= 1'b1;
         end
       end
@@ -431,16 +474,29 @@ module cpe_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (pending_fire) begin
-      chunk_fill[fire_chunk]   <= 4'(fire_beat) + 4'd1;
-      chunk_closed[fire_chunk] <= pending.last || fire_beat == 3'd7;
+    if (record_write) begin
+      chunk_last[fire_chunk] <= fire_beat;
     end
-    if (pending_fire && pending_new_chunk) begin
-      chunk_owner[free_chunk] <= pending.thread;
-      chunk_slot[free_chunk]  <= pending.slot;
-      if (chain_valid[fire_thread]) begin
-        chunk_next[chain_tail[fire_thread]] <= free_chunk;
+    for (int c = 0; c < CHUNKS; c++) begin
+      if (chunk_take && spare_select[c]) begin
+        chunk_owner[c] <= fire_thread;
+        chunk_slot[c]  <= fire_slot;
       end
+    end
+    if (chunk_take && chain_valid[fire_thread]) begin
+      chunk_next[chain_tail[fire_thread]] <= spare_chunk;
+    end
+  end
+
+  // A chunk for a thread can be taken in the same cycle as a pop of that
+  // thread, since a write waits only in the cycle after a pop.
+  logic [THREADS-1:0] chain_take;
+  logic [THREADS-1:0] chain_pop;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      chain_take[t] = chunk_take && fire_thread == INDEX'(t);
+      chain_pop[t]  = beat_pop_valid && pop_thread == INDEX'(t);
     end
   end
 
@@ -455,58 +511,38 @@ module cpe_ingress #(
         if (stop_done_valid && stop_thread == INDEX'(t)) begin
           chain_valid[t] <= 1'b0;
           read_beat[t]   <= '0;
-        end else if (pending_fire && pending_new_chunk && fire_thread == INDEX'(t)) begin
-          if (!chain_valid[t]) begin
-            chain_valid[t] <= 1'b1;
-            chain_head[t]  <= free_chunk;
+        end else begin
+          if (chain_pop[t]) begin
+            read_beat[t] <= pop_last ? 3'd0 : pop_beat + 3'd1;
           end
-          chain_tail[t] <= free_chunk;
-        end else if (beat_pop_valid && pop_thread == INDEX'(t)) begin
-          read_beat[t] <= pop_last ? 3'd0 : pop_beat + 3'd1;
-          if (pop_last) begin
-            if (pop_chunk == chain_tail[t]) begin
-              chain_valid[t] <= 1'b0;
-            end else begin
-              chain_head[t] <= chunk_next[pop_chunk];
-            end
+          if (chain_pop[t] && pop_last && pop_chunk != chain_tail[t]) begin
+            chain_head[t] <= chunk_next[pop_chunk];
+          end else if (chain_take[t] && (!chain_valid[t] || (chain_pop[t] && pop_last))) begin
+            chain_valid[t] <= 1'b1;
+            chain_head[t]  <= spare_chunk;
+          end else if (chain_pop[t] && pop_last) begin
+            chain_valid[t] <= 1'b0;
+          end
+          if (chain_take[t]) begin
+            chain_tail[t] <= spare_chunk;
           end
         end
       end
     end
   end
 
-  // The one-cycle lag is harmless because a thread pops only while its AES
-  // entry is busy, and S2 looks at the flag only while the entry is idle.
+  // A closed head chunk always holds an unread beat, since the last pop of a
+  // chunk moves the cursor on. The one-cycle lag is harmless because a
+  // thread pops only while its AES entry is busy, and S2 looks at the flag
+  // only while the entry is idle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_available <= '0;
     end else begin
       for (int t = 0; t < THREADS; t++) begin
-        beat_available[t] <= chain_valid[t] && 4'(read_beat[t]) < chunk_fill[chain_head[t]];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Live records per key slot
-  // ==========================================================================
-  // A record is live from its header until its end beat is read, so it
-  // holds a chunk, is being written, or waits in the write register.
-
-  logic [15:0] slot_live;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_live <= '0;
-    end else begin
-      for (int s = 0; s < 16; s++) begin
-        logic live;
-        live = (in_record && !record_discard && record_slot == 4'(s))
-            || (pending_valid && pending.slot == 4'(s));
-        for (int c = 0; c < CHUNKS; c++) begin
-          live = live || (!chunk_free[c] && chunk_slot[c] == 4'(s));
-        end
-        slot_live[s] <= live;
+        beat_available[t] <= (record_write && fire_thread == INDEX'(t))
+                          || (chain_valid[t]
+                              && (!(write_open && chain_head[t] == write_chunk) || read_beat[t] < write_beat));
       end
     end
   end
@@ -521,16 +557,29 @@ module cpe_ingress #(
   logic [7:0]  address;
   logic [7:0]  address_wrap;
   logic [8:0]  remaining;
-  logic [1:0]  action;
-  logic [7:0]  start_pc;
   logic [1:0]  mac_store;
-  logic [31:0] n0_value;
   logic        header_pop;
+  logic        head_op_write;
+  logic [1:0]  action;
   logic        address_step;
   logic        write_accept;
   logic        read_accept;
 
-  assign header_pop = decode == DECODE_IDLE && head_valid && head.config_beat;
+  assign header_pop    = decode == DECODE_IDLE && head_valid && head.config_beat;
+  assign head_op_write = head.data[127:120] == OP_UCODE_WRITE || head.data[127:120] == OP_KEY_WRITE
+                      || head.data[127:120] == OP_STATE_WRITE || head.data[127:120] == OP_MAC_WRITE;
+
+  // A header without data beats stays at the head of the skid buffer until
+  // its packet is done, so the action, start PC and n0' are read from there.
+  assign action = head.data[1:0];
+
+  always_comb begin
+    case (op)
+      OP_KEY_WRITE, OP_KEY_READ, OP_STATE_WRITE, OP_STATE_READ: address_wrap = 8'h0F;
+      OP_MAC_WRITE, OP_MAC_READ, OP_MAC_N0:                     address_wrap = 8'h3F;
+      default:                                                  address_wrap = 8'hFF;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (header_pop) begin
@@ -539,26 +588,19 @@ module cpe_ingress #(
       packet_last   <= head.last;
       remaining     <= head.data[127:120] == OP_STATUS_READ ? 9'd1
                      : {head.data[23:16] == 8'd0, head.data[23:16]};
-      action        <= head.data[1:0];
-      start_pc      <= head.data[15:8];
       mac_store     <= head.data[13:12];
-      n0_value      <= head.data[63:32];
       case (head.data[127:120])
         OP_KEY_WRITE, OP_KEY_READ: begin
-          address      <= {head.data[11:8], head.data[3:0]};
-          address_wrap <= 8'h0F;
+          address <= {head.data[11:8], head.data[3:0]};
         end
         OP_STATE_WRITE, OP_STATE_READ: begin
-          address      <= {head.thread, head.data[3:0]};
-          address_wrap <= 8'h0F;
+          address <= {head.thread, head.data[3:0]};
         end
         OP_MAC_WRITE, OP_MAC_READ, OP_MAC_N0: begin
-          address      <= {1'b0, head.data[8], head.data[5:0]};
-          address_wrap <= 8'h3F;
+          address <= {1'b0, head.data[8], head.data[5:0]};
         end
         default: begin
-          address      <= head.data[7:0];
-          address_wrap <= 8'hFF;
+          address <= head.data[7:0];
         end
       endcase
     end else if (address_step) begin
@@ -581,6 +623,26 @@ module cpe_ingress #(
   logic refuse;
   logic hold;
 
+  // A record is live from its header until its end beat is read, so it
+  // holds a chunk or is still being written. The check is registered, so it
+  // looks at the header's slot while the header is taken.
+  logic [3:0] key_slot;
+  logic       key_slot_hit;
+  logic       key_slot_live;
+
+  assign key_slot = header_pop ? head.data[11:8] : address[7:4];
+
+  always_comb begin
+    key_slot_hit = in_record && !record_discard && record_slot == key_slot;
+    for (int c = 0; c < CHUNKS; c++) begin
+      key_slot_hit = key_slot_hit || (!chunk_free[c] && chunk_slot[c] == key_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_slot_live <= key_slot_hit;
+  end
+
   assign packet_thread_valid = 32'(packet_thread) < THREADS;
   assign packet_running      = packet_thread_valid && thread_running[packet_thread[INDEX-1:0]];
   assign packet_stopped      = packet_thread_valid && thread_stopped[packet_thread[INDEX-1:0]];
@@ -597,7 +659,7 @@ module cpe_ingress #(
       OP_UCODE_WRITE, OP_UCODE_READ, OP_KEY_READ, OP_MAC_READ, OP_STATUS_READ: begin
       end
       OP_KEY_WRITE: begin
-        refuse = slot_live[address[7:4]];
+        refuse = key_slot_live;
       end
       OP_STATE_READ: begin
         refuse = !packet_thread_valid;
@@ -632,6 +694,7 @@ module cpe_ingress #(
   logic    reply_free;
   logic    n0_accept;
   logic    stop_stopped;
+  logic    packet_exit;
   decode_t after_packet;
 
   always_comb begin
@@ -644,6 +707,16 @@ module cpe_ingress #(
   assign stop_stopped = action == 2'd2 && packet_stopped;
   assign address_step = write_accept || read_accept;
 
+  always_comb begin
+    case (decode)
+      DECODE_CHECK:   packet_exit = (refuse || (op == OP_CONTROL && stop_stopped)) && !event_busy;
+      DECODE_READ:    packet_exit = remaining == 9'd0 && !read_waiting && reply_free;
+      DECODE_N0:      packet_exit = n0_accept;
+      DECODE_CONTROL: packet_exit = 1'b1;
+      default:        packet_exit = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode <= DECODE_IDLE;
@@ -655,11 +728,9 @@ module cpe_ingress #(
           end
         end
         DECODE_CHECK: begin
-          if (refuse || (op == OP_CONTROL && stop_stopped)) begin
-            if (!event_busy) begin
-              decode <= after_packet;
-            end
-          end else if (!hold) begin
+          if (packet_exit) begin
+            decode <= after_packet;
+          end else if (!refuse && !(op == OP_CONTROL && stop_stopped) && !hold) begin
             if (op_write && packet_last) begin
               decode <= DECODE_IDLE;
             end else if (op_write) begin
@@ -678,18 +749,10 @@ module cpe_ingress #(
             decode <= DECODE_IDLE;
           end
         end
-        DECODE_READ: begin
-          if (remaining == 9'd0 && !read_waiting && reply_free) begin
+        DECODE_READ, DECODE_N0, DECODE_CONTROL: begin
+          if (packet_exit) begin
             decode <= after_packet;
           end
-        end
-        DECODE_N0: begin
-          if (n0_accept) begin
-            decode <= after_packet;
-          end
-        end
-        DECODE_CONTROL: begin
-          decode <= after_packet;
         end
         default: begin
           if (head_valid && head.last) begin
@@ -700,8 +763,8 @@ module cpe_ingress #(
     end
   end
 
-  assign skid_pop = record_pop || header_pop || write_accept
-                 || (decode == DECODE_DROP && head_valid);
+  assign skid_pop = record_pop || (header_pop && head_op_write) || (packet_exit && !op_write)
+                 || write_accept || (decode == DECODE_DROP && head_valid);
 
   // Thread control, one cycle before the decoder takes the next packet
   always_ff @(posedge clk) begin
@@ -716,7 +779,7 @@ module cpe_ingress #(
 
   assign control_thread = packet_thread;
   assign control_action = action;
-  assign control_pc     = start_pc;
+  assign control_pc     = head.data[15:8];
 
   // ==========================================================================
   // Configuration writes
@@ -887,7 +950,7 @@ module cpe_ingress #(
   assign mac_cfg_store   = mac_store;
   assign mac_cfg_context = address[6];
   assign mac_cfg_word    = address[5:0];
-  assign mac_cfg_wdata   = decode == DECODE_N0 ? {32'd0, n0_value} : head.data[63:0];
+  assign mac_cfg_wdata   = decode == DECODE_N0 ? {32'd0, head.data[63:32]} : head.data[63:0];
 
   // ==========================================================================
   // Hardware events

@@ -22,6 +22,7 @@ module berea_cpe_tb;
   localparam int          MIN_RESET        = 8;
   localparam int          BOOT_RESET       = 12;
   localparam int          DRAIN_CYCLES     = 256;
+  localparam int          HOLD_WAIT        = 4096;
   localparam logic [63:0] NO_VALUE         = '1;
 
   // ==========================================================================
@@ -162,6 +163,7 @@ module berea_cpe_tb;
   bit           failed;
   logic [3:0]   reset_seen;
   bit           egress_hold;
+  bit           stall_for_reset;
   logic [135:0] egress_held;
 
   int           drive_index;
@@ -349,6 +351,7 @@ module berea_cpe_tb;
     drive_offering      = 1'b0;
     drive_gap           = (offer_at_once || ingress_count == 0) ? 0 : int'(ingress_lines[0][143:136]);
     comparing           = compare;
+    stall_for_reset     = 1'b0;
     case_start          = cycle;
     phase               = compare ? PHASE_RUN : PHASE_PRE;
   endtask
@@ -638,13 +641,20 @@ module berea_cpe_tb;
         end
       end
       PHASE_PRE: begin
-        if (cycle - case_start >= reset_at) begin
+        if (cycle - case_start < reset_at)
+          drive_ingress();
+        else if (!random_reset && !(egress_valid && !egress_ready) &&
+                 cycle - case_start < reset_at + HOLD_WAIT) begin
+          stall_for_reset = 1'b1;
+          drive_ingress();
+        end
+        else begin
           next_rst_n  = 1'b0;
           reset_count = 0;
           phase       = PHASE_RESET;
+          $display("case %s reset falls %0d cycles after its start, egress beat held %b",
+                   case_name, cycle - case_start, egress_valid && !egress_ready);
         end
-        else
-          drive_ingress();
       end
       PHASE_RESET: begin
         if (!rst_n)
@@ -686,7 +696,9 @@ module berea_cpe_tb;
   // estimated from its gaps, since the stall time is not known beforehand.
   // A random reset may fall before the configuration that the second case
   // relies on, so the first case is then sent again from its start and
-  // reset in mid-traffic before the second case begins.
+  // reset in mid-traffic before the second case begins. A mid-traffic reset
+  // waits, with egress_ready low, until an egress beat is held, so that the
+  // reset must clear a waiting beat on time.
   task automatic choose_reset_point();
     longint      estimate;
     logic [31:0] span;
@@ -706,7 +718,6 @@ module berea_cpe_tb;
       pick     = next_random() % span;
       reset_at = estimate / 4 + longint'(pick);
     end
-    $display("case %s reset falls %0d cycles after its start", case_name, reset_at);
   endtask
 
   // ==========================================================================
@@ -774,6 +785,7 @@ module berea_cpe_tb;
     failed              = 1'b0;
     reset_seen          = '1;
     egress_hold         = 1'b0;
+    stall_for_reset     = 1'b0;
     egress_held         = '0;
     drive_index         = 0;
     drive_gap           = 0;
@@ -818,7 +830,9 @@ module berea_cpe_tb;
         collect_outputs();
       if (!failed)
         step_phase();
-      if (backpressure || (backpressure_pre && phase == PHASE_PRE))
+      if (stall_for_reset)
+        next_egress_ready = 1'b0;
+      else if (backpressure || (backpressure_pre && phase == PHASE_PRE))
         next_egress_ready = (next_random() % 100) >= 32'(stall_percent);
       else
         next_egress_ready = 1'b1;
