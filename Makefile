@@ -71,16 +71,18 @@ pdn:       $(FLOW_DIR)/pdn.odb
 scan:      $(FLOW_DIR)/scan.odb
 place:     $(FLOW_DIR)/placed.odb
 
-$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/1_synth.odb flow/scripts/floorplan.tcl
+STAGE_COMMON = flow/scripts/platform.tcl $(SDC)
+
+$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/outline.tcl $(STAGE_COMMON)
 	$(STAGE) openroad -exit -no_splash flow/scripts/floorplan.tcl
 
-$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb flow/scripts/pdn.tcl
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON)
 	$(STAGE) openroad -exit -no_splash flow/scripts/pdn.tcl
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb flow/scripts/scan.tcl
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb flow/scripts/scan.tcl $(STAGE_COMMON)
 	$(STAGE) openroad -exit -no_splash flow/scripts/scan.tcl
 
-$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/scan.odb flow/scripts/place.tcl
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/scan.odb flow/scripts/place.tcl $(STAGE_COMMON)
 	$(STAGE) openroad -exit -no_splash flow/scripts/place.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# images.tcl : layout picture and density map of a stage
+# images.tcl : cell density map of a stage
 # ============================================================================
 
 source [file dirname [info script]]/platform.tcl
@@ -8,14 +8,6 @@ set image_db     [env_default IMAGE_ODB    $build_dir/placed.odb]
 set image_prefix [env_default IMAGE_PREFIX $build_dir/placed]
 
 read_db $image_db
-
-# ============================================================================
-# Layout
-# ============================================================================
-save_image -width 1600 \
-  -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} \
-  ${image_prefix}.png
 
 # ============================================================================
 # Density map

@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 # 1.30:1, sized for 54% on the core less the keep-out from the synthesized
 # area plus scan, repair and clock tree growth (doc/specification.rst 10.1).
-set die_width   210.0
-set die_height  161.5
+set die_width   205.0
+set die_height  157.7
 
 # Rows sit on multiples of the 0.27 um row height from the die origin, as the
 # M2 tracks expect. The core top is the highest row edge that is also on the

@@ -1,0 +1,83 @@
+# BEREA-CPE
+
+BEREA-CPE is the multithreaded record-processing crypto engine of a VPN processor, hardened as one flat ASAP7 block at
+966.8 MHz. Eight hardware threads share a microcode store and issue one 64-bit microinstruction per cycle in round-robin
+slots to a standard-cell register file, a 32-bit ALU, an AES-128/256 round unit with composite-field S-boxes and two blocks
+in flight, and a 32x32 dual-field multiply-accumulate unit for GHASH and Montgomery products up to 4,096 bits. Records and
+configuration packets enter on a 128-bit ingress stream, results leave on a 128-bit egress stream, and a 16-bit completion
+port reports each record. Eight SRAM macros hold the microcode, thread state, round keys, the record buffer and the
+multiplier's operands.
+
+![Placement density of run 02](runs/run02_placed_density.png)
+
+The picture is the placement density of run 02: SRAM macros in blue, the monitor keep-out in red, cell density from black to
+white.
+
+## Status
+
+The block is **not signed off**. The RTL, model, testbench and flow through placement are in place, and the figures below
+come from the trial placement. The clock tree, routing and the full sign-off run have not been run to completion yet, so
+setup and hold with extracted parasitics, IR drop, DRC and LVS are not measured. signoff/pending lists every open item.
+
+## Targets and results
+
+The table compares the targets of the specification with the measured results and names the run behind each figure.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | placed, func mode: see runs/runs.rst | run 02, placement parasitics, ideal clock |
+| Throughput, eight threads AES-128-GCM | at most 16 cycles a block | 15.98 cycles a block | bench `+test=workload` |
+| Fetch to ALU register write | at most 7 cycles | 6 cycles | bench `+test=dependent` (exact cycle count) |
+| Size | about 50,000 cells, THREADS 8 | 69,757 cells after synthesis | run 01 |
+| SLVT share | at most 25% of cells | see runs/runs.rst | run 02 |
+| Utilization, core less keep-out | 54% | see runs/runs.rst | run 02 (placement) |
+| Outline | 1.3:1, wider than tall | 210 x 161.5 um (trial, before RTL freeze) | flow/scripts/outline.tcl |
+| Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 42 x 40.4 um, empty, M1-M4 blocked | scripts/check_floorplan.tcl, run 02 |
+| Pins | ingress west, egress and completion east | all 310 on their sides | scripts/check_floorplan.tcl, run 02 |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,222 or 1,223 flops | run 01 |
+| Setup and hold, SS and FF, extracted | no negative slack | not measured | needs a routed database |
+| Static IR drop | at most 2.5% per rail | not measured | needs a routed database |
+| Register-file slack | no negative slack | not measured on a routed database | scripts/regfile_report.tcl |
+| Full sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | `make ci` |
+
+The block is flat, so sign-off's timing is already the flat timing of the whole design.
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
+Python 3 with pytest, and xvfb. `.ci/run` installs the packages that the machine lacks.
+
+## Use
+
+The test command is:
+
+    bash .ci/run
+
+It runs the model's tests, checks that the committed test cases are what the generator writes, runs `signoff` on lock,
+design, bench and mutants, the four-state simulation, the flow through placement, the floorplan and scan check, the SLVT
+count and `signoff --early` on the placed database.
+
+| Target | What it does |
+|---|---|
+| `make synth`, `make cells` | synthesis at the slow corner, cells by unit |
+| `make floorplan pdn scan place` | the layout stages, each saving a database under build/flow |
+| `make bench`, `make mutants` | sign-off's bench and mutant checks |
+| `make early`, `make check-floorplan` | constraints on the placed database, floorplan and scan targets |
+| `make four-state`, `make scan-shift`, `make regfile-report`, `make slvt-share` | the project's own checks |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| sim/ | behavioural models of the SRAM macros and the clock gate cell |
+| tb/ | self-checking top-level testbench |
+| model/ | Python reference model, microcode programs and the test case generator |
+| tests/ | model tests, generated cases (tests/cases) and known-answer figures (tests/fixtures) |
+| constraints/ | SDC of both modes |
+| flow/ | synthesis settings and the layout stages |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits and the list of open items |
+| doc/ | specification, interface reference, integration notes and design review |
+| runs/ | run table, run records and pictures |
