@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
          DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: synth synth-timing cells bench floorplan pdn scan place clean model cases \
-        early check-floorplan four-state scan-shift regfile-report slvt-share ci
+        early check-floorplan handoff four-state scan-shift regfile-report slvt-share ci
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -84,6 +84,18 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb flow/scripts/scan.tcl $(STAGE_COMMON)
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/scan.odb flow/scripts/place.tcl $(STAGE_COMMON)
 	$(STAGE) openroad -exit -no_splash flow/scripts/place.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF = build/handoff
+
+handoff: $(FLOW_DIR)/final.odb
+	mkdir -p $(HANDOFF)
+	FINAL_ODB=$< HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=SS openroad -exit -no_splash flow/scripts/handoff.tcl
+	FINAL_ODB=$< HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=FF openroad -exit -no_splash flow/scripts/handoff.tcl
+	cp $(FLOW_DIR)/final.gds $(HANDOFF)/berea_cpe.gds
+	cp $(SDC) $(HANDOFF)/berea_cpe.sdc
 
 # ----------------------------------------------------------------------------
 # Own checks

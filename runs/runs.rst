@@ -11,4 +11,5 @@ Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC  
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================
 01      placement    210 x 161.5 -141.1     -438.8                                 49.9           69,757
 02      placement    210 x 161.5 +80.6      0                                      49.4           70,286
+03      placement    205 x 157.7 +60.6      0                                      52.5           70,286
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================

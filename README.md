@@ -8,9 +8,9 @@ configuration packets enter on a 128-bit ingress stream, results leave on a 128-
 port reports each record. Eight SRAM macros hold the microcode, thread state, round keys, the record buffer and the
 multiplier's operands.
 
-![Placement density of run 02](runs/run02_placed_density.png)
+![Placement density of run 03](runs/run03_placed_density.png)
 
-The picture is the placement density of run 02: SRAM macros in blue, the monitor keep-out in red, cell density from black to
+The picture is the placement density of run 03: SRAM macros in blue, the monitor keep-out in red, cell density from black to
 white.
 
 ## Status
