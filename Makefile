@@ -127,7 +127,7 @@ slvt-share: $(CHECK_ODB)
 ci:
 	$(MAKE) model
 	$(MAKE) cases
-	signoff run signoff/berea_cpe.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/berea_cpe.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) four-state
 	$(MAKE) place NUM_CORES=8
 	$(MAKE) check-floorplan

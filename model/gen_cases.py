@@ -16,6 +16,7 @@ from . import aes, engine, gcm, montgomery, programs  # noqa: E402
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 MAX_GAP = 255
 CONFIG_THREAD = 7
+INVALID_THREAD = 9
 LIMIT_FACTOR = 2.5
 LIMIT_MARGIN = 500
 
@@ -40,10 +41,10 @@ def config_header(op, low=0):
 class Case:
     write_files = True
 
-    def __init__(self, name, model=None):
+    def __init__(self, name, model=None, image=None):
         self.name = name
         self.engine = model or engine.Engine()
-        self.image, self.labels = programs.build_image()
+        self.image, self.labels = image or programs.build_image()
         self.beats = []
         self.idle = 0
         self.keys = {}
@@ -363,15 +364,48 @@ def check_montgomery(case, context, limbs, operands):
 
 
 # ----------------------------------------------------------------------------
-# dependent: MULLO result read by the next instruction
+# dependent: unit results read by the next instruction, then every function
 # ----------------------------------------------------------------------------
 
+ALU_THREAD = 4
+DISCARDED_RECORDS = 1300
+DISCARD_GROUP = 8
+DISCARD_GAP = 6
+
+
 def build_dependent():
-    case = Case("dependent")
+    case = Case("dependent", image=programs.build_check_image())
     case.load_microcode()
+    case.state_write(0, 8, [0])
+    case.state_write(1, 8, [0x5A5A5A5A])
+    context, limbs = programs.ALU_MONT_CONTEXT, programs.ALU_MONT_LIMBS
+    operands = case.montgomery_operands(ALU_THREAD, context, limbs, seed=0xC0DE)
+    case.mac_read(engine.STORE_MULTIPLICAND, context, 0, limbs // 2)
+    case.mac_read(engine.STORE_MODULUS, context, 0, limbs // 2)
+
+    # The loader's loads meet the multiplier's results on port 1, so some
+    # MULHI results are granted exactly in the S2 cycle of their reader.
+    # Discarded records and the marker's words keep the completion queue at
+    # two words in some of the cycles where the dependent loop's CMPL is in
+    # S2, and that CMPL must not wait. The discard events come every other
+    # cycle, so gaps of odd and even length between groups move them onto
+    # both cycle parities.
     case.start(0, "dependent")
+    case.start(1, "loader")
+    case.start(5, "marker")
+    for index in range(DISCARDED_RECORDS):
+        if index % DISCARD_GROUP == 0:
+            case.idle = DISCARD_GAP + (index // DISCARD_GROUP) % 2
+        case.trigger(INVALID_THREAD, index & 0xFF)
     case.extra_meta = [programs.dependent_cycles()]
-    return case.finish()
+    case.drain()
+
+    # every ALU and MAC function, read back from the state words
+    case.start(ALU_THREAD, "alu")
+    case.drain()
+    case.state_read(ALU_THREAD, 8, 4)
+    case.mac_read(engine.STORE_RESULT, context, 0, limbs // 2)
+    return case.finish(lambda: check_montgomery(case, context, limbs, operands))
 
 
 # ----------------------------------------------------------------------------
@@ -473,11 +507,12 @@ RESET_KEYS = {0: (bytes.fromhex("00112233445566778899aabbccddeeff"), False),
               4: (bytes(range(100, 132)), False),
               6: (FIPS_KEY128, False), 7: (FIPS_KEY128, True),
               8: (FIPS_KEY256, False), 9: (FIPS_KEY256, True)}
+RESET_DISCARDS = 48
 RESET_SALTS = {0: bytes.fromhex("00000001"), 1: bytes.fromhex("a5a5a5a5"),
                2: bytes.fromhex("12345678"), 3: bytes.fromhex("fedcba98")}
 
 
-def reset_traffic(case, rng, rounds, tag_base):
+def reset_traffic(case, rng, rounds, tag_base, discards=0):
     for index in range(rounds):
         for thread in range(4):
             slot = (0, 4)[(thread + index) % 2]
@@ -489,6 +524,8 @@ def reset_traffic(case, rng, rounds, tag_base):
                          decrypt=True)
             else:
                 case.gcm(thread, slot, tag, iv8, aad, plain)
+        for record in range(discards):
+            case.trigger(INVALID_THREAD, record)
         case.drain()
 
 
@@ -496,7 +533,10 @@ def build_reset_pre():
     case = Case("reset_pre")
     common_setup(case, RESET_KEYS, RESET_SALTS)
     start_all(case, {t: "gcm" for t in range(4)})
-    reset_traffic(case, random.Random(70), 8, 0x00)
+
+    # Discarded records behind each round give a completion word every other
+    # cycle, which the testbench's mid-traffic reset waits for.
+    reset_traffic(case, random.Random(70), 8, 0x00, RESET_DISCARDS)
     return case.finish()
 
 

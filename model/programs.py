@@ -16,6 +16,10 @@ BLOCK_SLOTS = (6, 7, 8, 9)
 NO_KEY_SLOT = 15
 
 DEPENDENT_LOOPS = 32
+LOADER_LOOPS = 112
+MARKER_LOOPS = 52
+ALU_MONT_CONTEXT = 0
+ALU_MONT_LIMBS = 2
 FILLER_ADDRESS = 255
 
 CMPL_ENCRYPT = 1
@@ -227,6 +231,12 @@ dependent:
 dependent_loop:
     MULLO r3, r3, r2
     ADDI r3, r3, 7
+    MULHI r4, r3, r2
+    XOR r3, r3, r4
+    STS w8.l0, r3
+    LDS r4, w8.l0
+    ADDI r3, r4, 1
+    CMPL {CMPL_MARK}, r3
     ADDI r1, r1, -1
     BNZ r1, dependent_loop
     CMPL {CMPL_MARK}, r3
@@ -234,12 +244,167 @@ dependent_loop:
 """
 
 
-DEPENDENT_BODY = 4
+def marker_listing(loops=MARKER_LOOPS):
+    return f"""
+marker:
+    LI r1, {loops}
+marker_loop:
+    CMPL {CMPL_MARK}, r1
+    CMPL {CMPL_MARK}, r1
+    CMPL {CMPL_MARK}, r1
+    CMPL {CMPL_MARK}, r1
+    CMPL {CMPL_MARK}, r1
+    ADDI r1, r1, -1
+    BNZ r1, marker_loop
+    HALT
+"""
+
+
+def loader_listing(loops=LOADER_LOOPS):
+    return f"""
+loader:
+    LI r1, {loops}
+loader_loop:
+    LDS r4, w8.l0
+    ADDI r1, r1, -1
+    BNZ r1, loader_loop
+    HALT
+"""
+
+
+# Loop lengths in slots. The loader's and marker's loops share no factor
+# with the dependent loop, so their instructions meet each of its slots.
+DEPENDENT_BODY = 10
+LOADER_BODY = 3
+MARKER_BODY = 7
 
 
 def dependent_cycles(loops=DEPENDENT_LOOPS, threads=8):
     # One issue slot per instruction: the first CMPL, then the loop body
     return threads * (1 + DEPENDENT_BODY * loops)
+
+
+# ----------------------------------------------------------------------------
+# ALU and MAC check: every function once, results kept in state words 8-11
+# ----------------------------------------------------------------------------
+
+def alu_listing():
+    return f"""
+alu:
+    SCLR w8
+    SCLR w9
+    SCLR w10
+    SCLR w11
+    LI r1, 0x80F00F31
+    LI r2, 0x2B                     ; amount 11 once B[4:0] is taken
+
+    ; shifts and rotates
+    SRA r3, r1, r2
+    STS w8.l0, r3
+    ROL r3, r1, r2
+    STS w8.l1, r3
+    ROR r3, r1, r2
+    STS w8.l2, r3
+    RORI r4, r1, 4
+    ROLI r5, r1, 0
+    SRAI r6, r1, 31
+    SHL r7, r1, r2
+    XOR r3, r4, r5
+    ADD r3, r3, r6
+    SUB r3, r3, r7
+    SHR r4, r1, r2
+    XOR r3, r3, r4
+    STS w8.l3, r3
+
+    ; comparisons, one bit each
+    SLTU r3, r2, r1
+    SLT r4, r2, r1
+    SLT r5, r1, r2
+    SLTUI r6, r1, 0x7FFFFFFF
+    SLTI r7, r1, -1
+    SHLI r4, r4, 1
+    SHLI r5, r5, 2
+    SHLI r6, r6, 3
+    SHLI r7, r7, 4
+    OR r3, r3, r4
+    OR r3, r3, r5
+    OR r3, r3, r6
+    OR r3, r3, r7
+    SEQ r4, r2, r2
+    SEQ r5, r1, r2
+    SHLI r4, r4, 5
+    SHLI r5, r5, 6
+    OR r3, r3, r4
+    OR r3, r3, r5
+    STS w9.l0, r3
+
+    ; byte forms, moves and logic
+    BSWAP r3, r1
+    STS w9.l1, r3
+    BYTE r3, r1, r2
+    MOV r4, r1
+    SUBI r4, r4, 0x1234
+    AND r5, r4, r2
+    SLTU r6, r1, r1
+    ADD r3, r3, r5
+    XOR r3, r3, r4
+    OR r3, r3, r6
+    STS w9.l2, r3
+    SUB r3, r2, r1
+    STS w9.l3, r3
+
+    ; branches, a bit for each fall-through
+    LI r7, 0
+    LI r6, 0
+    BEQ r2, r2, alu_equal
+    ORI r7, r7, 1
+alu_equal:
+    BEQ r1, r2, alu_not_equal
+    ORI r7, r7, 2
+alu_not_equal:
+    BNE r1, r1, alu_same
+    ORI r7, r7, 4
+alu_same:
+    BLTU r1, r2, alu_above
+    ORI r7, r7, 8
+alu_above:
+    BZ r1, alu_nonzero
+    ORI r7, r7, 16
+alu_nonzero:
+    BNZ r6, alu_zero
+    ORI r7, r7, 32
+alu_zero:
+    BZ r6, alu_branched
+    ORI r7, r7, 64
+alu_branched:
+    STS w10.l0, r7
+    CMPL {CMPL_MARK}, r7
+
+    ; multiplies, each read by the next instruction
+    LI r4, 0xFEDCBA97
+    MULHI r3, r1, r4
+    STS w10.l1, r3
+    CLMULLO r3, r1, r4
+    STS w10.l2, r3
+    CLMULHI r3, r1, r4
+    STS w10.l3, r3
+
+    ; The MULLO leaves the MAC's port 1 request fields on this thread and r7
+    ; while the MONT runs. An ALU write to r7 must wait for the MONT result
+    ; that it would otherwise overtake.
+    LI r6, 0xC0DE
+    MULLO r7, r6, r6
+    LI r0, 0
+    MONT r7, r0, ctx={ALU_MONT_CONTEXT}, limbs={ALU_MONT_LIMBS}
+    ADDI r3, r7, 0x100
+    STS w11.l0, r3
+    LI r0, 1
+    MONT r7, r0, ctx={ALU_MONT_CONTEXT}, limbs={ALU_MONT_LIMBS}
+    LI r7, 0x77
+    STS w11.l1, r7
+    CMPL {CMPL_MARK}, r7
+    HALT
+"""
 
 
 # ----------------------------------------------------------------------------
@@ -257,12 +422,26 @@ def image_listing():
         montgomery_listing(*MONT_LONG),
         montgomery_listing(*MONT_SHORT),
         hash_listing(),
-        dependent_listing(),
     ])
 
 
-def build_image():
+# The record programs fill most of the store, so the timing and instruction
+# checks load an image of their own.
+def check_listing():
+    return "".join([
+        dependent_listing(),
+        loader_listing(),
+        marker_listing(),
+        alu_listing(),
+    ])
+
+
+def build_image(listing=None):
     """Returns (words, labels); words start at microcode address 0."""
-    words, labels = isa.assemble(image_listing())
+    words, labels = isa.assemble(listing or image_listing())
     assert len(words) <= FILLER_ADDRESS
     return words, labels
+
+
+def build_check_image():
+    return build_image(check_listing())

@@ -113,7 +113,7 @@ module berea_cpe_tb;
   longint      hashed_cycle  [RECORD_DEPTH];
   int          hashed_blocks [RECORD_DEPTH];
 
-  // thread 0 completion times for the dependent case
+  // first and last CMPL word times of thread 0, for the dependent case
   int     thread0_seen;
   longint thread0_cycle [2];
 
@@ -162,6 +162,7 @@ module berea_cpe_tb;
   bit           armed;
   bit           failed;
   logic [3:0]   reset_seen;
+  logic [3:0]   completion_seen;
   bit           egress_hold;
   bit           stall_for_reset;
   logic [135:0] egress_held;
@@ -378,7 +379,7 @@ module berea_cpe_tb;
   task automatic check_spacing_of_thread0();
     longint spacing;
     if (thread0_seen < 2) begin
-      fail($sformatf("case %s thread 0 gave %0d completion words, two needed", case_name, thread0_seen));
+      fail($sformatf("case %s thread 0 gave %0d CMPL words, two needed", case_name, thread0_seen));
       return;
     end
     if (meta_lines[4] == NO_VALUE) begin
@@ -386,9 +387,9 @@ module berea_cpe_tb;
       return;
     end
     spacing = thread0_cycle[1] - thread0_cycle[0];
-    $display("case %s thread 0 completion spacing %0d cycles", case_name, spacing);
+    $display("case %s thread 0 CMPL spacing %0d cycles", case_name, spacing);
     if (spacing != longint'(meta_lines[4]))
-      fail($sformatf("case %s thread 0 completion spacing expected %0d got %0d cycles",
+      fail($sformatf("case %s thread 0 CMPL spacing expected %0d got %0d cycles",
                      case_name, meta_lines[4], spacing));
   endtask
 
@@ -530,9 +531,11 @@ module berea_cpe_tb;
     completion_ordinal[thread]++;
     completion_received++;
 
-    // completion times
-    if (thread == 0 && thread0_seen < 2) begin
-      thread0_cycle[thread0_seen] = cycle;
+    // CMPL times
+    if (thread == 0 && word[15:12] >= 4'd1 && word[15:12] <= 4'd7) begin
+      if (thread0_seen == 0)
+        thread0_cycle[0] = cycle;
+      thread0_cycle[1] = cycle;
       thread0_seen++;
     end
     if (measure_blocks && word[15:12] >= 4'd1 && word[15:12] <= 4'd7)
@@ -643,7 +646,7 @@ module berea_cpe_tb;
       PHASE_PRE: begin
         if (cycle - case_start < reset_at)
           drive_ingress();
-        else if (!random_reset && !(egress_valid && !egress_ready) &&
+        else if (!random_reset && !(egress_valid && !egress_ready && completion_alternates()) &&
                  cycle - case_start < reset_at + HOLD_WAIT) begin
           stall_for_reset = 1'b1;
           drive_ingress();
@@ -652,8 +655,8 @@ module berea_cpe_tb;
           next_rst_n  = 1'b0;
           reset_count = 0;
           phase       = PHASE_RESET;
-          $display("case %s reset falls %0d cycles after its start, egress beat held %b",
-                   case_name, cycle - case_start, egress_valid && !egress_ready);
+          $display("case %s reset falls %0d cycles after its start, egress beat held %b, completion word due %b",
+                   case_name, cycle - case_start, egress_valid && !egress_ready, completion_alternates());
         end
       end
       PHASE_RESET: begin
@@ -692,13 +695,20 @@ module berea_cpe_tb;
     endcase
   endtask
 
+  // Words that leave every other cycle come from a queue that refills as it
+  // drains, so one more word leaves in the first cycle of a reset that falls
+  // now.
+  function automatic bit completion_alternates();
+    return completion_seen == 4'b1010;
+  endfunction
+
   // Mid-traffic resets fall within the offered traffic of the first case,
   // estimated from its gaps, since the stall time is not known beforehand.
   // A random reset may fall before the configuration that the second case
   // relies on, so the first case is then sent again from its start and
   // reset in mid-traffic before the second case begins. A mid-traffic reset
-  // waits, with egress_ready low, until an egress beat is held, so that the
-  // reset must clear a waiting beat on time.
+  // waits, with egress_ready low, until an egress beat is held and a
+  // completion word is due, so that the reset must clear both on time.
   task automatic choose_reset_point();
     longint      estimate;
     logic [31:0] span;
@@ -784,6 +794,7 @@ module berea_cpe_tb;
     armed               = 1'b0;
     failed              = 1'b0;
     reset_seen          = '1;
+    completion_seen     = '0;
     egress_hold         = 1'b0;
     stall_for_reset     = 1'b0;
     egress_held         = '0;
@@ -824,7 +835,8 @@ module berea_cpe_tb;
   always @(posedge clk) begin
     if (phase != PHASE_END) begin
       cycle++;
-      reset_seen = {reset_seen[2:0], rst_n};
+      reset_seen      = {reset_seen[2:0], rst_n};
+      completion_seen = {completion_seen[2:0], completion_valid === 1'b1};
       check_ports();
       if (!failed)
         collect_outputs();

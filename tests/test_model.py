@@ -2,6 +2,7 @@
 # test_model.py : reference model against known answers
 # ============================================================================
 
+import math
 import os
 import random
 import re
@@ -224,8 +225,27 @@ def test_kat_fips_blocks(built_cases):
 
 def test_dependent_spacing(built_cases):
     case = built_cases["dependent"]
-    assert case.extra_meta == [8 * (1 + 4 * programs.DEPENDENT_LOOPS)]
-    assert [w >> 12 for w in case.engine.completion] == [4, 4, 0xB]
+    assert case.extra_meta == [8 * (1 + programs.DEPENDENT_BODY * programs.DEPENDENT_LOOPS)]
+    thread0 = [w >> 12 for w in case.engine.completion if (w >> 8) & 0xF == 0]
+    assert thread0 == [4] * (programs.DEPENDENT_LOOPS + 2) + [0xB]
+
+
+def test_check_loops_meet_every_slot():
+    _, labels = programs.build_check_image()
+    assert labels["loader"] - labels["dependent_loop"] == programs.DEPENDENT_BODY + 2
+    assert labels["marker"] - labels["loader_loop"] == programs.LOADER_BODY + 1
+    assert labels["alu"] - labels["marker_loop"] == programs.MARKER_BODY + 1
+    for body in (programs.LOADER_BODY, programs.MARKER_BODY):
+        assert math.gcd(body, programs.DEPENDENT_BODY) == 1
+
+
+def test_alu_check_results(built_cases):
+    state = built_cases["dependent"].engine.state[gen_cases.ALU_THREAD]
+    a, b = 0x80F00F31, 0x2B
+    assert state[8][0] == alu.execute(7, a, b) == 0xFFF01E01
+    assert state[9][:2] == [0x35, 0x310FF080]
+    assert state[10][:2] == [0x3E, alu.multiply(1, a, 0xFEDCBA97)]
+    assert state[11] == [0x100, 0x77, 0, 0]
 
 
 def test_cases_on_disk_are_current(built_cases):
