@@ -25,20 +25,22 @@ The table compares the targets of the specification with the measured results an
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | placed, func mode: see runs/runs.rst | run 02, placement parasitics, ideal clock |
+| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +60.6 ps setup slack after placement, func mode | run 03, placement parasitics, ideal clock |
 | Throughput, eight threads AES-128-GCM | at most 16 cycles a block | 15.98 cycles a block | bench `+test=workload` |
 | Fetch to ALU register write | at most 7 cycles | 6 cycles | bench `+test=dependent` (exact cycle count) |
-| Size | about 50,000 cells, THREADS 8 | 69,757 cells after synthesis | run 01 |
-| SLVT share | at most 25% of cells | see runs/runs.rst | run 02 |
-| Utilization, core less keep-out | 54% | see runs/runs.rst | run 02 (placement) |
-| Outline | 1.3:1, wider than tall | 210 x 161.5 um (trial, before RTL freeze) | flow/scripts/outline.tcl |
-| Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 42 x 40.4 um, empty, M1-M4 blocked | scripts/check_floorplan.tcl, run 02 |
-| Pins | ingress west, egress and completion east | all 310 on their sides | scripts/check_floorplan.tcl, run 02 |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,222 or 1,223 flops | run 01 |
+| Size | about 50,000 cells, THREADS 8 | 70,286 cells after synthesis (62,914 without buffers), THREADS 8 | run 02 |
+| SLVT share | at most 25% of cells | 0.2% after placement | run 03 |
+| Utilization, core less keep-out | 54% | 52.5% after placement (50.0% of the whole core) | run 03 |
+| Outline | 1.3:1, wider than tall | 205 x 157.7 um (before RTL freeze) | flow/scripts/outline.tcl |
+| Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 41 x 39.4 um, empty, M1-M4 blocked | scripts/check_floorplan.tcl, run 03 |
+| Pins | ingress west, egress and completion east | all 310 on their sides | scripts/check_floorplan.tcl, run 03 |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,218 flops | run 03 |
 | Setup and hold, SS and FF, extracted | no negative slack | not measured | needs a routed database |
 | Static IR drop | at most 2.5% per rail | not measured | needs a routed database |
 | Register-file slack | no negative slack | not measured on a routed database | scripts/regfile_report.tcl |
-| Full sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | `make ci` |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
+| Full sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | `make ci` |
 
 The block is flat, so sign-off's timing is already the flat timing of the whole design.
 
