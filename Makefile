@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
          DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: synth synth-timing cells bench floorplan pdn scan place clean model cases \
-        early check-floorplan handoff four-state scan-shift regfile-report slvt-share ci
+        early check-floorplan handoff signoff cts route gds four-state scan-shift regfile-report slvt-share ci
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -70,6 +70,9 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 scan:      $(FLOW_DIR)/scan.odb
 place:     $(FLOW_DIR)/placed.odb
+cts:       $(FLOW_DIR)/cts.odb
+route:     $(FLOW_DIR)/final.odb
+gds:       $(FLOW_DIR)/final.gds
 
 STAGE_COMMON = flow/scripts/platform.tcl $(SDC)
 
@@ -84,6 +87,26 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb flow/scripts/scan.tcl $(STAGE_COMMON)
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/scan.odb flow/scripts/place.tcl $(STAGE_COMMON)
 	$(STAGE) openroad -exit -no_splash flow/scripts/place.tcl
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/scripts/cts.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
+	$(STAGE) CTS_ODB=$@ openroad -exit -no_splash flow/scripts/cts.tcl
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/cts.odb flow/scripts/route.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
+	$(STAGE) CTS_ODB=$< ROUTED_ODB=$(FLOW_DIR)/routed.odb FINAL_ODB=$@ FINAL_DEF=$(FLOW_DIR)/final.def \
+	  FINAL_NETLIST=$(FLOW_DIR)/final.v openroad -exit -no_splash flow/scripts/route.tcl
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds.py
+	$(PYTHON_EXE) flow/scripts/gds.py --def $(FLOW_DIR)/final.def --out $@
+	$(PYTHON_EXE) scripts/layout_image.py --gds $@ --out $(FLOW_DIR)/final.png
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/berea_cpe.toml --out $(BUILD)/signoff_full
+	$(MAKE) four-state
+	$(MAKE) scan-shift regfile-report slvt-share CHECK_ODB=$(FLOW_DIR)/final.odb
+	PLACED_ODB=$(FLOW_DIR)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -12,4 +12,6 @@ Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC  
 01      placement    210 x 161.5 -141.1     -438.8                                 49.9           69,757
 02      placement    210 x 161.5 +80.6      0                                      49.4           70,286
 03      placement    205 x 157.7 +60.6      0                                      52.5           70,286
+04      clock tree   205 x 157.7 +23.5      0          +6.8                                       70,286
+04      global route 205 x 157.7 +0.8       0          +10.0      0                   55.5           70,286
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================

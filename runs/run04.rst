@@ -1,0 +1,66 @@
+=====================================================
+Run 04: clock tree and global route of run 03
+=====================================================
+
+Run 04 took the placed database of run 03 (205 x 157.7 um) through the clock tree (``flow/scripts/cts.tcl``)
+and global routing with two rounds of repair (the first part of ``flow/scripts/route.tcl``), both corners
+loaded. It decided that the design could go on to detailed routing, and it gave the area that fixes the
+outline.
+
+Clock tree
+==========
+
+The SRAM clock pins were taken off the net before the tree was built and hung on leaf buffers of the
+register tree afterwards, and the tree was built against M5 wire resistance. After the tree the SDC was
+read again, so that the port budgets follow the mean clock arrival. The tree's figures at SS are:
+
+.. code-block:: text
+
+   [INFO FLW-0045] mean register clock arrival 269.6 ps at SS and 187.1 ps at FF
+     223.1         network latency u_mac/u_ghash/g_queue[2].data[62]$_DFF_P_/CLK
+             345.7 network latency u_mac_multiplicand/u_macro/rclk
+             122.6 skew
+
+The mean arrival is inside the planned 300 ps. The 122.6 ps of skew is between the earliest register and
+the latest SRAM clock pin. The skew between registers on port paths, which the plan limits to 30 ps, is
+not yet measured by a script of the project's own.
+
+Repair after the tree inserted 738 hold buffers (+2.6% of area), most of them on the SRAM inputs and on
+scan paths. Timing at both corners after the repair, with placement parasitics:
+
+.. code-block:: text
+
+   u_egress/queue_entry[2][39]$_DFFE_PP_/SE  ...   23.5 (MET)     setup, SS
+   u_mac/u_sequencer/a_limb$_DFF_P_/SI        ...    6.8 (MET)     hold, FF
+   tns max 0.0
+   tns min 0.0
+
+Global route
+============
+
+Global routing on M2 to M7 finished with no overflow and 23.8% of the resources in use:
+
+.. code-block:: text
+
+   Total          3788085        901208           23.79%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 648152 um
+
+With global-route parasitics the worst setup slack fell to -196.2 ps on the scan-enable tree's SE pins,
+and two rounds of incremental repair brought every endpoint back, as the table shows.
+
+============================ ============== ============== ==============
+Item                         After tree     Global route   After repair
+============================ ============== ============== ==============
+Setup WNS, SS (ps)           +23.5          -196.2         +0.8
+Setup TNS, SS (ns)           0              -49.2          0
+Hold WNS, FF (ps)            +6.8           -28.0          +10.0
+Standard-cell area (um2)                                   10,510
+============================ ============== ============== ==============
+
+The worst setup path after repair is again ``scan_enable`` to an SE pin in the flow's mode, which sign-off
+times only in shift mode at 5 ns. With the repair's cells the design fills 55.5% of the core less the
+keep-out, above the 54% target. The outline that gives 54% for this area is 208 x 160 um (1.30:1), and
+that becomes the outline at RTL freeze.
+
+Detailed routing of this database was started from the saved global-route database at 12 threads. Not
+run: anything after detailed routing.
