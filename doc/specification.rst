@@ -434,5 +434,5 @@ Four mutants that the sign-off tool drew survive every run. Favouring GHASH over
 (``prefer_ghash``) changes only timing, and no run bounds the time between threads. Removing the reset term from the enable of a
 GHASH queue entry's clock gate cannot be seen at the ports, since that entry is written before it is read. An error in the owner
 tag of chunk 31 shows only when that chunk is in use while another thread stops, and no case arranges that. Holding the ingress
-unit's record-head select at 1 matters only while a record beat waits behind a configuration packet without data beats, and no
-legal packet sequence of the cases leads there.
+unit's record-head select at 1 matters only while a record beat waits behind a write packet that carries no data beats, which the
+packet formats do not allow.
