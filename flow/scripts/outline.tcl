@@ -5,10 +5,10 @@
 # ----------------------------------------------------------------------------
 # Die and core
 # ----------------------------------------------------------------------------
-# 1.30:1, sized for 54% on the core less the keep-out from the synthesized
-# area plus scan, repair and clock tree growth (doc/specification.rst 10.1).
-set die_width   205.0
-set die_height  157.7
+# 1.30:1, sized for 54% on the core less the keep-out from the area after
+# the clock tree, hold repair and global-route repair (run 04).
+set die_width   208.0
+set die_height  160.0
 
 # Rows sit on multiples of the 0.27 um row height from the die origin, as the
 # M2 tracks expect. The core top is the highest row edge that is also on the

@@ -15,9 +15,9 @@ white.
 
 ## Status
 
-The block is **not signed off**. The RTL, model, testbench and flow through placement are in place, and the figures below
-come from the trial placement. The clock tree, routing and the full sign-off run have not been run to completion yet, so
-setup and hold with extracted parasitics, IR drop, DRC and LVS are not measured. signoff/pending lists every open item.
+The block is **not signed off**. The RTL, model, testbench and the flow through the clock tree and global routing are in
+place, and the figures below come from runs 01 to 04. Detailed routing and the full sign-off run have not completed, so setup
+and hold with extracted parasitics, IR drop, DRC and LVS are not measured. signoff/pending lists every open item.
 
 ## Targets and results
 
@@ -25,13 +25,14 @@ The table compares the targets of the specification with the measured results an
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +60.6 ps setup slack after placement, func mode | run 03, placement parasitics, ideal clock |
+| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +0.8 ps setup at SS and +10.0 ps hold at FF after the tree and global route, no failing endpoint | run 04, global-route parasitics, both corners |
+| Clock tree | insertion at most 300 ps, port-register skew at most 30 ps (SS) | mean register arrival 269.6 ps at SS; port-register skew not yet measured by an own script | run 04 |
 | Throughput, eight threads AES-128-GCM | at most 16 cycles a block | 15.98 cycles a block | bench `+test=workload` |
 | Fetch to ALU register write | at most 7 cycles | 6 cycles | bench `+test=dependent` (exact cycle count) |
 | Size | about 50,000 cells, THREADS 8 | 70,286 cells after synthesis (62,914 without buffers), THREADS 8 | run 02 |
 | SLVT share | at most 25% of cells | 0.2% after placement | run 03 |
 | Utilization, core less keep-out | 54% | 52.5% after placement (50.0% of the whole core) | run 03 |
-| Outline | 1.3:1, wider than tall | 205 x 157.7 um (before RTL freeze) | flow/scripts/outline.tcl |
+| Outline | 1.3:1, wider than tall | 208 x 160 um, derived from run 04's routed area; runs 03 and 04 used 205 x 157.7 um | flow/scripts/outline.tcl |
 | Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 41 x 39.4 um, empty, M1-M4 blocked | scripts/check_floorplan.tcl, run 03 |
 | Pins | ingress west, egress and completion east | all 310 on their sides | scripts/check_floorplan.tcl, run 03 |
 | Scan | full scan, 8 chains within 5% | 8 chains of 1,218 flops | run 03 |
