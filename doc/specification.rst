@@ -353,37 +353,44 @@ placement. No chain ends on the first register of the reset pipeline.
 10.1 Outline and utilization
 ----------------------------
 
-The trial outline is 180 x 138 um (1.30:1, wider than tall). The southwest keep-out for the process and thermal monitor is a fifth
-of the width by a quarter of the height, 36 x 34.5 um, with no rows, cells, taps or macros, and routing blockages on M1 to M4. M5 and
+The outline is 208 x 160 um (1.30:1, wider than tall). The southwest keep-out for the process and thermal monitor is a fifth of
+the width by a quarter of the height, 41.6 x 40 um, with no rows, cells, taps or macros, and routing blockages on M1 to M4. M5 and
 above may cross it.
 
-Utilization is the cell, tap and macro area over the core area less the keep-out, with a target of 54%. The keep-out is unusable core,
-so it is left out of the base. The sign-off tool's utilization counts the whole core and reads about 0.95 of this figure. The eight
-macros take 6,039 um2 (three of 1,404.5, one of 702.2 and four of 280.9). At 54% of the 23,598 um2 of die less keep-out, about
-6,700 um2 remain for standard cells, or 0.134 um2 a cell at 50,000 cells. The outline is fixed at RTL freeze from the synthesized
-area.
+Utilization is the cell, tap and macro area over the core area less the keep-out, with a target of 54%. The keep-out is unusable
+core, so it is left out of the base. The sign-off tool's utilization counts the whole core and reads about 0.95 of this figure.
+The eight macros take 6,039 um2 (three of 1,404.5, one of 702.2 and four of 280.9).
+
+The trial outline of 180 x 138 um assumed 50,000 cells at 0.134 um2 a cell, or about 6,700 um2 of standard cells at 54%. The first
+synthesis gave 8,862 um2 (runs/run01.rst), so the outline was derived again from the area, first from the synthesized area with
+allowances for scan and repair (210 x 161.5 um), then from the placed area (205 x 157.7 um), and finally from the area after the
+clock tree, hold repair and global-route repair of run 04, 10,510 um2 of standard cells. With the macros that is 16,549 um2, which
+needs 30,650 um2 of core less keep-out at 54%. With the core margins of 1.08 um and rows and tracks on their grids, 208 x 160 um
+gives exactly that.
 
 10.2 Macros
 -----------
 
 Data flows west to east. Macros are placed by script, flush with the north core edge, with their pins (all on one long edge, M4)
-facing the logic that uses them, as the following table gives.
+facing the logic that uses them. Their columns are derived from the outline (flow/scripts/outline.tcl), as the following table
+gives.
 
-=================================== ======================== ============= ===================
-Macro                               x (um)                   Orientation   Pins face
-=================================== ======================== ============= ===================
-u_record                            0 to 16.7                MY            east, ingress
-u_ucode                             36 to 52.7               MY            east, sequencer
-u_keys                              68 to 84.7               MY            east, AES
-u_state                             116 to 132.7             R0            west, AES
-u_mac_operand, u_mac_modulus        132.7 to 141.1, stacked  MY            east, MAC
-u_mac_multiplicand, u_mac_result    171.6 to 180, stacked    R0            west, MAC
-=================================== ======================== ============= ===================
+=================================== ============================================== ============= ===================
+Macro                               West edge                                      Orientation   Pins face
+=================================== ============================================== ============= ===================
+u_record                            core west edge                                 MY            east, ingress
+u_ucode                             keep-out east edge                             MY            east, sequencer
+u_keys                              31 um west of u_state (AES channel)            MY            east, AES
+u_state                             abutting the west MAC column                   R0            west, AES
+u_mac_operand, u_mac_modulus        30 um west of the east MAC column, stacked     MY            east, MAC
+u_mac_multiplicand, u_mac_result    core east edge, stacked                        R0            west, MAC
+=================================== ============================================== ============= ===================
 
 The AES unit sits in the 31 um channel between the key and state stores, so the key and state buses are short and run far from the
 keep-out. The sequencer sits between the microcode store and the key store and below the microcode store. The register file, ALU,
-arbiter and store path take the centre of the south band (x 36 to 136, y 0 to 54), beside the operand ports of the ALU, AES and MAC.
-The MAC sits in the 30 um channel between its four stores in the northeast corner and spreads south to y 54. The egress queue and
+arbiter and store path take the centre of the south band, east of the keep-out and below the macros, beside the operand ports of the
+ALU, AES and MAC.
+The MAC sits in the 30 um channel between its four stores in the northeast corner and spreads south below them. The egress queue and
 completion logic sit in the southeast corner.
 
 10.3 Pins

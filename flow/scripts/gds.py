@@ -80,9 +80,12 @@ def main():
         print("ERROR no via cells, so the LEF files were not read")
         errors += 1
 
+    if errors:
+        print(f"ERROR {errors} faults, {args.out} not written")
+        return 1
     final.write(args.out)
     print(f"INFO wrote {args.out}")
-    return 1 if errors else 0
+    return 0
 
 
 if __name__ == "__main__":

@@ -93,8 +93,13 @@ write_db $routed_db
 # Fill
 # ============================================================================
 # Plain filler only, since decap cells added after routing can break wire
-# spacing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing. The placer matches each gap's threshold implant, so every flavour
+# is offered.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
