@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
          DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: synth synth-timing cells bench floorplan pdn scan place clean model cases \
-        early check-floorplan handoff signoff cts route gds four-state scan-shift regfile-report slvt-share ci
+        early check-floorplan handoff signoff cts route gds clock-tree four-state scan-shift regfile-report slvt-share ci
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -106,6 +106,7 @@ signoff: $(FLOW_DIR)/final.gds
 	signoff run signoff/berea_cpe.toml --out $(BUILD)/signoff_full
 	$(MAKE) four-state
 	$(MAKE) scan-shift regfile-report slvt-share CHECK_ODB=$(FLOW_DIR)/final.odb
+	$(MAKE) clock-tree CLOCK_ODB=$(FLOW_DIR)/final.odb
 	PLACED_ODB=$(FLOW_DIR)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
@@ -140,6 +141,12 @@ scan-shift: $(CHECK_ODB)
 regfile-report: $(CHECK_ODB)
 	REGFILE_DB=$(CHECK_ODB) REGFILE_SPEF_SS=$(SPEF_SS) REGFILE_SPEF_FF=$(SPEF_FF) SDC_FILE=$(SDC) \
 	  FLOW_THREADS=$(NUM_CORES) openroad -exit -no_splash scripts/regfile_report.tcl
+
+CLOCK_ODB ?= $(FLOW_DIR)/cts.odb
+
+clock-tree: $(CLOCK_ODB)
+	CLOCK_DB=$(CLOCK_ODB) CLOCK_SPEF_SS=$(SPEF_SS) CLOCK_SPEF_FF=$(SPEF_FF) SDC_FILE=$(SDC) \
+	  FLOW_THREADS=$(NUM_CORES) openroad -exit -no_splash scripts/check_clock_tree.tcl
 
 slvt-share: $(CHECK_ODB)
 	SLVT_DB=$(CHECK_ODB) FLOW_THREADS=$(NUM_CORES) openroad -exit -no_splash scripts/slvt_share.tcl
