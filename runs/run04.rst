@@ -22,8 +22,24 @@ read again, so that the port budgets follow the mean clock arrival. The tree's f
              122.6 skew
 
 The mean arrival is inside the planned 300 ps. The 122.6 ps of skew is between the earliest register and
-the latest SRAM clock pin. The skew between registers on port paths, which the plan limits to 30 ps, is
-not yet measured by a script of the project's own.
+the latest SRAM clock pin. The project's clock-tree check (``scripts/check_clock_tree.tcl``) read the
+figures in the following table, with the arrival at each pin taken midway between its early and late
+derated values.
+
+======================== ======================= ======================= ==================== ============
+Database, func mode      Registers (ps)          SRAM pins (ps)          Port registers       Tree slew
+                         min / mean / max        min / mean / max        from the mean (ps)   (ps, worst)
+======================== ======================= ======================= ==================== ============
+after the tree, SS       241.4 / 269.6 / 301.6   280.1 / 300.9 / 323.5   -10.2 to +19.9       99.7
+after the tree, FF       164.9 / 187.1 / 216.3   191.7 / 208.6 / 229.5   -6.2 to +17.5        102.0
+after global route, SS   259.2 / 284.1 / 313.8   292.1 / 313.6 / 331.3   -17.5 to +19.7       103.4
+after global route, FF   179.3 / 198.8 / 224.5   201.1 / 218.6 / 234.7   -12.5 to +14.2       107.9
+======================== ======================= ======================= ==================== ============
+
+The latest register arrival is over the planned 300 ps at SS, and the tree's pin slews are above the
+60 ps that sign-off allows at the typical corner, so the tree needs stronger leaf drivers or smaller
+clusters. In shift mode the timer disables the clock gate's arc while its SE pin is held at 1, so the
+check finds no arrivals there.
 
 Repair after the tree inserted 738 hold buffers (+2.6% of area), most of them on the SRAM inputs and on
 scan paths. Timing at both corners after the repair, with placement parasitics:

@@ -26,7 +26,7 @@ The table compares the targets of the specification with the measured results an
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +0.8 ps setup at SS and +10.0 ps hold at FF after the tree and global route, no failing endpoint | run 04, global-route parasitics, both corners |
-| Clock tree | insertion at most 300 ps, port-register skew at most 30 ps (SS) | mean register arrival 269.6 ps at SS; port-register skew not yet measured by an own script | run 04 |
+| Clock tree | insertion at most 300 ps, port-register skew at most 30 ps (SS) | after global route: mean 284.1 ps, latest 313.8 ps (miss), port registers within 19.7 ps of the mean; tree slew up to 103 ps | run 04, scripts/check_clock_tree.tcl |
 | Throughput, eight threads AES-128-GCM | at most 16 cycles a block | 15.98 cycles a block | bench `+test=workload` |
 | Fetch to ALU register write | at most 7 cycles | 6 cycles | bench `+test=dependent` (exact cycle count) |
 | Size | about 50,000 cells, THREADS 8 | 70,286 cells after synthesis (62,914 without buffers), THREADS 8 | run 02 |
