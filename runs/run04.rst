@@ -78,5 +78,31 @@ times only in shift mode at 5 ns. With the repair's cells the design fills 55.5%
 keep-out, above the 54% target. The outline that gives 54% for this area is 208 x 160 um (1.30:1), and
 that becomes the outline at RTL freeze.
 
-Detailed routing of this database was started from the saved global-route database at 12 threads. Not
-run: anything after detailed routing.
+Detailed route
+==============
+
+Detailed routing from the saved global-route database (12 threads) took 66 minutes and converged to no
+violation, with no antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18462.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2397.       (iteration 1)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The fill step of that first attempt named the fillers of one threshold flavour only and stopped on
+DPL-0050. ``route.tcl`` now names the fillers of all three, and fill, the final views and extraction were
+finished from the routed database with it. With the flow's own extraction, both corners loaded:
+
+.. code-block:: text
+
+   u_mac/u_sequencer/u_low_gate/u_macro/SE (ICGx2_ASAP7_75t_SL)   16.4 (MET)    setup, SS
+   u_egress/egress_data[18]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)      0.1 (MET)    hold, FF
+   tns max 0.0
+   tns min 0.0
+   [INFO FLW-0054] mean register clock arrival 266.3 ps at SS and 185.9 ps at FF
+
+The routed design fills 55.5% of the core less the keep-out (16,549 um2 of cells, taps and macros). The
+GDS was streamed with ``flow/scripts/gds.py``, and ``run04_layout.png`` is its picture. Not run on this
+database within the run: the sign-off tool's checks.

@@ -14,4 +14,5 @@ Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC  
 03      placement    205 x 157.7 +60.6      0                                      52.5           70,286
 04      clock tree   205 x 157.7 +23.5      0          +6.8                                       70,286
 04      global route 205 x 157.7 +0.8       0          +10.0      0                   55.5           70,286
+04      routed       205 x 157.7 +16.4      0          +0.1                0       55.5           70,286
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================

@@ -8,10 +8,10 @@ configuration packets enter on a 128-bit ingress stream, results leave on a 128-
 port reports each record. Eight SRAM macros hold the microcode, thread state, round keys, the record buffer and the
 multiplier's operands.
 
-![Placement density of run 03](runs/run03_placed_density.png)
+![Routed layout of run 04](runs/run04_layout.png)
 
-The picture is the placement density of run 03: SRAM macros in blue, the monitor keep-out in red, cell density from black to
-white.
+The picture is the routed layout of run 04 on its 205 x 157.7 um outline, streamed to GDS: the SRAM macros stand along the
+north edge and the monitor keep-out is in the southwest corner.
 
 ## Status
 
