@@ -15,9 +15,10 @@ north edge and the monitor keep-out is in the southwest corner.
 
 ## Status
 
-The block is **not signed off**. The RTL, model, testbench and the flow through the clock tree and global routing are in
-place, and the figures below come from runs 01 to 04. Detailed routing and the full sign-off run have not completed, so setup
-and hold with extracted parasitics, IR drop, DRC and LVS are not measured. signoff/pending lists every open item.
+The block is **not signed off**. The RTL, model, testbench and the whole flow to GDS are in place, and the figures below come
+from runs 01 to 04. Run 04 routed with no router violation on the 205 x 157.7 um outline, which its area then replaced by
+208 x 160 um. The full `make signoff` run from a clean checkout has not been made, RTL freeze is not declared, and
+signoff/pending lists every open item.
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ The table compares the targets of the specification with the measured results an
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +0.8 ps setup at SS and +10.0 ps hold at FF after the tree and global route, no failing endpoint | run 04, global-route parasitics, both corners |
+| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +16.4 ps setup at SS and +0.1 ps hold at FF after routing, no failing endpoint | run 04, the flow's own extraction, both corners |
 | Clock tree | insertion at most 300 ps, port-register skew at most 30 ps (SS) | after global route: mean 284.1 ps, latest 313.8 ps (miss), port registers within 19.7 ps of the mean; tree slew up to 103 ps | run 04, scripts/check_clock_tree.tcl |
 | Throughput, eight threads AES-128-GCM | at most 16 cycles a block | 15.98 cycles a block | bench `+test=workload` |
 | Fetch to ALU register write | at most 7 cycles | 6 cycles | bench `+test=dependent` (exact cycle count) |
@@ -36,8 +37,8 @@ The table compares the targets of the specification with the measured results an
 | Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 41 x 39.4 um, empty, M1-M4 blocked | scripts/check_floorplan.tcl, run 03 |
 | Pins | ingress west, egress and completion east | all 310 on their sides | scripts/check_floorplan.tcl, run 03 |
 | Scan | full scan, 8 chains within 5% | 8 chains of 1,218 flops | run 03 |
-| Setup and hold, SS and FF, extracted | no negative slack | not measured | needs a routed database |
-| Static IR drop | at most 2.5% per rail | not measured | needs a routed database |
+| Setup and hold, SS and FF, sign-off extraction | no negative slack | not yet judged by `signoff` | run 04 database |
+| Static IR drop | at most 2.5% per rail | not measured | needs the power and ir checks on a routed database |
 | Register-file slack | no negative slack | not measured on a routed database | scripts/regfile_report.tcl |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
