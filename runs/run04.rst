@@ -104,5 +104,23 @@ finished from the routed database with it. With the flow's own extraction, both 
    [INFO FLW-0054] mean register clock arrival 266.3 ps at SS and 185.9 ps at FF
 
 The routed design fills 55.5% of the core less the keep-out (16,549 um2 of cells, taps and macros). The
-GDS was streamed with ``flow/scripts/gds.py``, and ``run04_layout.png`` is its picture. Not run on this
-database within the run: the sign-off tool's checks.
+GDS was streamed with ``flow/scripts/gds.py``, and ``run04_layout.png`` is its picture.
+
+Sign-off checks on this database
+================================
+
+The sign-off tool ran on the routed database and GDS in three groups (``--only``). Every item passed in
+placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained,
+exceptions, size and structure. The only misses beyond the list of open items were in electrical:
+
+.. code-block:: text
+
+   figures: period_ns=1.0343 setup_slack_ns=0.017526 hold_slack_ns=0.003901 timed_endpoints=41022
+   fail slew/func/SS: 53 pins over; worst u_mac/u_ghash/place4356/A 0.3627 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst u_mac/u_ghash/_6161_/Y 23.66 fF (at most 23.04)
+
+Setup slack is +17.5 ps and hold slack +3.9 ps over both modes and all three corners. The slew misses lie
+on nets that routing lengthened after the last repair, so they call for a scripted ECO of slew and load
+on the routed database. The register-file report on this database with its extracted parasitics reads
++516.9 ps (read) and +109.8 ps (writeback) setup at SS and +6.7 ps hold at FF, with no negative slack.
+Not run on this database: gatesim, equiv, rtl, crossings, power and ir.

@@ -37,12 +37,14 @@ The table compares the targets of the specification with the measured results an
 | Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 41 x 39.4 um, empty, M1-M4 blocked | scripts/check_floorplan.tcl, run 03 |
 | Pins | ingress west, egress and completion east | all 310 on their sides | scripts/check_floorplan.tcl, run 03 |
 | Scan | full scan, 8 chains within 5% | 8 chains of 1,218 flops | run 03 |
-| Setup and hold, SS and FF, sign-off extraction | no negative slack | not yet judged by `signoff` | run 04 database |
+| Setup and hold, SS, TT and FF, both modes, sign-off extraction | no negative slack | +17.5 ps setup, +3.9 ps hold | run 04, `signoff --only slack` |
+| Slew, capacitance | Liberty limits | 53 pins over the 320 ps slew limit (worst 362.7 ps), one pin 0.6 fF over its load limit | run 04, `signoff --only electrical` |
+| DRC, LVS | no error | both pass | run 04, `signoff --only drc,lvs` |
 | Static IR drop | at most 2.5% per rail | not measured | needs the power and ir checks on a routed database |
-| Register-file slack | no negative slack | not measured on a routed database | scripts/regfile_report.tcl |
+| Register-file slack | no negative slack | read +516.9 ps, writeback +109.8 ps setup at SS, +6.7 ps hold at FF | run 04 extracted, scripts/regfile_report.tcl |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Full sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | `make ci` |
+| Full sign-off | SIGNOFF PASS | not run in one piece; lock, design, bench, coverage, mutants (CI) and the layout, decks and timing groups on run 04 pass except electrical; gatesim, equiv, rtl, crossings, power and ir not run | `make ci`, run 04 |
 
 The block is flat, so sign-off's timing is already the flat timing of the whole design.
 
