@@ -52,7 +52,7 @@ The block is flat, so sign-off's timing is already the flat timing of the whole 
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
-Python 3 with pytest, and xvfb. `.ci/run` installs the packages that the machine lacks.
+and Python 3 with pytest. `.ci/run` installs pytest, the one package that the machine lacks.
 
 ## Use
 
