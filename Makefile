@@ -23,7 +23,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
          DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: synth synth-timing cells bench floorplan pdn scan place clean model cases \
-        early check-floorplan handoff signoff cts route gds clock-tree four-state scan-shift regfile-report slvt-share ci
+        early check-floorplan handoff signoff cts route finish gds clock-tree four-state scan-shift regfile-report slvt-share ci
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -71,7 +71,8 @@ pdn:       $(FLOW_DIR)/pdn.odb
 scan:      $(FLOW_DIR)/scan.odb
 place:     $(FLOW_DIR)/placed.odb
 cts:       $(FLOW_DIR)/cts.odb
-route:     $(FLOW_DIR)/final.odb
+route:     $(FLOW_DIR)/routed.odb
+finish:    $(FLOW_DIR)/final.odb
 gds:       $(FLOW_DIR)/final.gds
 
 STAGE_COMMON = flow/scripts/platform.tcl $(SDC)
@@ -91,9 +92,12 @@ $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/scan.odb flow/scripts/place.tcl $(STAGE_COMM
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/scripts/cts.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
 	$(STAGE) CTS_ODB=$@ openroad -exit -no_splash flow/scripts/cts.tcl
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/cts.odb flow/scripts/route.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
-	$(STAGE) CTS_ODB=$< ROUTED_ODB=$(FLOW_DIR)/routed.odb FINAL_ODB=$@ FINAL_DEF=$(FLOW_DIR)/final.def \
-	  FINAL_NETLIST=$(FLOW_DIR)/final.v openroad -exit -no_splash flow/scripts/route.tcl
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/cts.odb flow/scripts/route.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
+	$(STAGE) CTS_ODB=$< ROUTED_ODB=$@ openroad -exit -no_splash flow/scripts/route.tcl
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb flow/scripts/finish.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
+	$(STAGE) ROUTED_ODB=$< FINAL_ODB=$@ FINAL_DEF=$(FLOW_DIR)/final.def \
+	  FINAL_NETLIST=$(FLOW_DIR)/final.v openroad -exit -no_splash flow/scripts/finish.tcl
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds.py
 	$(PYTHON_EXE) flow/scripts/gds.py --def $(FLOW_DIR)/final.def --out $@
@@ -102,12 +106,21 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds.py
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
+SIGNOFF_SPEF = SPEF_SS=$(BUILD)/signoff_full/timing/parasitics/SS.spef \
+               SPEF_FF=$(BUILD)/signoff_full/timing/parasitics/FF.spef
+
+# Every step runs even when an earlier one fails, so that a run lists every
+# miss, and the target fails at the end if any step did.
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/berea_cpe.toml --out $(BUILD)/signoff_full
-	$(MAKE) four-state
-	$(MAKE) scan-shift regfile-report slvt-share CHECK_ODB=$(FLOW_DIR)/final.odb
-	$(MAKE) clock-tree CLOCK_ODB=$(FLOW_DIR)/final.odb
-	PLACED_ODB=$(FLOW_DIR)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+	status=0; \
+	signoff run signoff/berea_cpe.toml --record --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) scan-shift CHECK_ODB=$(FLOW_DIR)/final.odb || status=1; \
+	$(MAKE) regfile-report CHECK_ODB=$(FLOW_DIR)/final.odb $(SIGNOFF_SPEF) || status=1; \
+	$(MAKE) slvt-share CHECK_ODB=$(FLOW_DIR)/final.odb || status=1; \
+	$(MAKE) clock-tree CLOCK_ODB=$(FLOW_DIR)/final.odb $(SIGNOFF_SPEF) || status=1; \
+	PLACED_ODB=$(FLOW_DIR)/final.odb openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing, fill and final views
+# route.tcl : global route, repair and detailed route
 # ============================================================================
 
 source [file dirname [info script]]/platform.tcl
@@ -7,9 +7,6 @@ source [file dirname [info script]]/corners.tcl
 
 set cts_db        [env_default CTS_ODB       $build_dir/cts.odb]
 set routed_db     [env_default ROUTED_ODB    $build_dir/routed.odb]
-set final_db      [env_default FINAL_ODB     $build_dir/final.odb]
-set final_def     [env_default FINAL_DEF     $build_dir/final.def]
-set final_netlist [env_default FINAL_NETLIST $build_dir/final.v]
 
 read_db $cts_db
 read_corner_libraries
@@ -44,7 +41,9 @@ report_corner_slack
 # ============================================================================
 # Rerouting the tree's nets after legalisation moves them shifts clock
 # arrivals by tens of picoseconds, so the tree's cells are held in place and
-# only the repair's own cells move.
+# only the repair's own cells move. Extracted slews came out up to 13% above
+# the global-route estimate (run 04), so slew and load are repaired with a
+# margin.
 proc repair_routed {round} {
   set tree {}
   foreach inst [$::block getInsts] {
@@ -55,7 +54,7 @@ proc repair_routed {round} {
   }
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
   detailed_placement
@@ -88,57 +87,3 @@ if {![design_is_routed]} {
   utl::error FLW 52 "detailed route left nets open"
 }
 write_db $routed_db
-
-# ============================================================================
-# Fill
-# ============================================================================
-# Plain filler only, since decap cells added after routing can break wire
-# spacing. The placer matches each gap's threshold implant, so every flavour
-# is offered.
-set fillers {}
-foreach flavour {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $final_db
-
-# ============================================================================
-# Final views
-# ============================================================================
-# The DEF feeds only the GDS, which must carry no blockage shapes, so the
-# keep-out's routing obstructions stay in the database alone.
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $final_def
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $final_netlist
-
-# ============================================================================
-# Reports
-# ============================================================================
-# Extraction drops the router's patches, so it follows the saved views. Each
-# corner reads the SPEF for itself, as one read serves only the first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
-
-utl::info FLW 53 "timing of the routed design, extracted"
-report_corner_slack
-utl::info FLW 54 [format "mean register clock arrival %.1f ps at SS and %.1f ps at FF" \
-  [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
-report_clock_skew -setup -scenes slow -digits 1
-report_design_area
