@@ -9,8 +9,7 @@ set routed_db     [env_default ROUTED_ODB    $build_dir/routed.odb]
 set final_db      [env_default FINAL_ODB     $build_dir/final.odb]
 set final_def     [env_default FINAL_DEF     $build_dir/final.def]
 set final_netlist [env_default FINAL_NETLIST $build_dir/final.v]
-set guide_file    [env_default ROUTE_GUIDE   $build_dir/route.guide]
-set eco_rounds    [env_default ECO_ROUNDS    2]
+set eco_rounds    [env_default ECO_ROUNDS    1]
 
 read_db $routed_db
 read_corner_libraries
@@ -18,6 +17,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+set_flow_parasitics
 
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
@@ -41,59 +41,107 @@ proc design_rule_misses {} {
 # ============================================================================
 # Slew and load repair on extracted parasitics
 # ============================================================================
-# The global-route estimate reads some long nets lighter than extraction
-# does, so their slew and load are repaired here on the extracted values.
-# Every placed cell is locked while the new buffers are legalised, and only
-# the nets of new or resized cells are routed again.
+# The resizer estimates wires from placement or global route only, and a few
+# long nets of high fanout come out slower once extracted, where the wire's
+# own resistance sets the slew. Those nets alone are repaired again, with
+# every other net held, against the placement estimate with a wide margin
+# (60% on slew, since these nets read up to 1.6 times the estimate).
+# Every other cell stays locked.
+set eco_slew_margin [env_default ECO_SLEW_MARGIN 60]
+set eco_cap_margin  [env_default ECO_CAP_MARGIN  40]
+
+# Nets with a pin over a slew or capacitance limit, as the timer lists them
+proc violating_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    if {[string first / $name] >= 0} {
+      set net [get_nets -of_objects [get_pins $name]]
+    } else {
+      set net [get_nets -of_objects [get_ports $name]]
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+proc repair_violating_nets {names} {
+  estimate_parasitics -placement
+  set held {}
+  foreach net [get_nets -hierarchical *] {
+    if {[lsearch -exact -sorted $names [get_full_name $net]] < 0} {
+      lappend held $net
+    }
+  }
+  set_dont_touch $held
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  unset_dont_touch $held
+}
+
+# A detailed route over the old wires of a database read from disk doubled
+# every net and stopped near a million violations, so a repair round routes
+# the whole design again from a fresh global route.
 proc eco_round {round} {
   set block $::block
   set masters [dict create]
-  set locked {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+  }
+
+  set targets [lsort [violating_nets]]
+  utl::info FLW 65 "repair round $round: [llength $targets] nets over a limit"
+  repair_violating_nets $targets
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  set changed [lsort $changed]
+  utl::info FLW 60 "repair round $round: [llength $changed] cells new or resized"
+  if {[llength $changed] == 0} {
+    return 0
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-
-  global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
-  set changed 0
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 60 "repair round $round: $changed cells new or resized, [dict size $nets] nets to route again"
-
-  global_route -end_incremental -congestion_report_file $::build_dir/congestion_eco_$round.rpt
+  set_global_routing_layer_adjustment M2    0.50
+  set_global_routing_layer_adjustment M3    0.30
+  set_global_routing_layer_adjustment M4-M7 0.20
+  global_route \
+    -congestion_iterations  100 \
+    -congestion_report_file $::build_dir/congestion_eco_$round.rpt \
+    -verbose
   detailed_route \
-    -output_drc $::build_dir/eco_drc_$round.rpt \
-    -verbose    1
+    -output_drc           $::build_dir/eco_drc_$round.rpt \
+    -drc_report_iter_step 5 \
+    -verbose              1
+  return 1
 }
 
-read_guides $guide_file
 extract_corners $build_dir/eco_0.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set misses [design_rule_misses]
@@ -102,7 +150,9 @@ utl::info FLW 61 "extracted design rule misses before repair: $misses"
 set round 0
 while {$misses > 0 && $round < $eco_rounds} {
   incr round
-  eco_round $round
+  if {![eco_round $round]} {
+    break
+  }
   extract_corners $build_dir/eco_$round.spef
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set misses [design_rule_misses]
