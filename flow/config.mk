@@ -29,6 +29,11 @@ export ADDITIONAL_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLD
 # ----------------------------------------------------------------------------
 export SYNTH_HDL_FRONTEND = slang
 
+# Unpacked arrays stay registers. Inferred as memories, Yosys widened the
+# small command queues and renamed their flops, so that the netlist's names
+# pointed at other bits than the RTL's.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
 # Every module stays a module of its own, so that cells are counted and timed
 # by unit and the register file keeps its boundary. An empty minimum size
 # keeps them all without the flow's area estimate.

@@ -198,12 +198,12 @@ module cpe_egress #(
   // The port drains one word a cycle and a hardware event enters only below
   // two words, so the queue holds at most two words and a CMPL never waits.
 
-  logic [15:0] completion_entry [4];
-  logic [2:0]  completion_write;
-  logic [2:0]  completion_read;
-  logic [2:0]  completion_count;
-  logic        completion_pop;
-  logic        event_space;
+  logic [3:0][15:0] completion_entry;
+  logic [2:0]       completion_write;
+  logic [2:0]       completion_read;
+  logic [2:0]       completion_count;
+  logic             completion_pop;
+  logic             event_space;
 
   assign completion_count = completion_write - completion_read;
   assign completion_pop   = completion_count != 3'd0;

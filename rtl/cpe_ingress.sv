@@ -277,6 +277,8 @@ module cpe_ingress #(
     DECODE_DROP
   } decode_t;
 
+  // Kept in its declared encoding, as in the netlist
+  (* fsm_encoding = "none" *)
   decode_t    decode;
   logic       record_head;
   logic       in_record;
@@ -982,11 +984,17 @@ module cpe_ingress #(
     end
   end
 
+  // Every event code (0x9 to 0xB) has its top bit set, so that bit is not
+  // stored.
+  logic [14:0] event_payload;
+
   always_ff @(posedge clk) begin
     if (event_load) begin
-      event_data <= event_word;
+      event_payload <= event_word[14:0];
     end
   end
+
+  assign event_data = {1'b1, event_payload};
 
   assign event_valid = event_busy;
 

@@ -497,7 +497,10 @@ module cpe_mac_sequencer #(
   logic       e_retire;
   logic       e_peek;
   logic       e_peek_factor;
+  // Kept in its declared encoding, as in the netlist
+  (* fsm_encoding = "none" *)
   logic [2:0] e_a_source;
+  (* fsm_encoding = "none" *)
   logic [2:0] e_b_source;
   logic       e_limb;
   logic       e_add_store;

@@ -74,6 +74,8 @@ module cpe_store_path #(
   } phase_t;
 
   entry_t [THREADS-1:0] entry;
+  // Kept in its declared encoding, as in the netlist
+  (* fsm_encoding = "none" *)
   phase_t               phase;
   logic [3:0]           current;
   logic [THREADS-1:0]   entry_done;
@@ -110,6 +112,8 @@ module cpe_store_path #(
   // Entry selection, round robin
   // ==========================================================================
 
+  // Kept in its declared encoding, as in the netlist
+  (* fsm_encoding = "none" *)
   logic [3:0]         last_served;
   logic [THREADS-1:0] eligible;
   logic               pick_valid;

@@ -83,6 +83,19 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# With SE held at 1 the timer passes no clock edge through a clock gate, yet
+# the gate's clock arc is the same cell in both modes. In shift mode the case
+# value therefore moves from the port to the flops' own SE pins.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_enable]
+  set scan_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  if {[llength $scan_pins] == 0} {
+    puts "FAIL clock_tree $mode $corner: no scan flop SE pins to hold at 1"
+    exit 1
+  }
+  set_case_analysis 1 $scan_pins
+}
 set parasitics [load_parasitics]
 
 set prefix [format "clock_tree %-5s %s" $mode $corner]
