@@ -407,7 +407,36 @@ M9 block pins. Macro grids join each macro's M4 supply pins from M5. Signals rou
 Static IR drop must stay within 2.5% of the supply on each rail. For the drop analysis the macros draw 4 mW per 256x128, 2.5 mW for the
 256x64 and 2 mW per 128x64.
 
-12. Verification
+12. Implementation flow
+=======================
+
+Each stage of the flow is a script that reads the database of the stage before and saves its own under build/flow. The
+following table lists them in order.
+
+=========== ========================= ============== ==================================================================
+Stage       Script                    Database       Work
+=========== ========================= ============== ==================================================================
+synthesis   flow/config.mk            1_synth.odb    hierarchical synthesis at SS, LVT cells, arrays kept as registers
+floorplan   flow/scripts/floorplan    floorplan.odb  outline, keep-out, macros and pins by query
+power grid  flow/scripts/pdn          pdn.odb        taps, M1 to M9 grid, macro grids
+scan        flow/scripts/scan         scan.odb       scan flop swap, scan ports
+placement   flow/scripts/place        placed.odb     global and detailed placement, chains stitched by place, repair
+clock tree  flow/scripts/cts          cts.odb        tree, SRAM clock pins on the register tree, repair at SS and FF
+route       flow/scripts/route        routed.odb     global route, two repair rounds, detailed route
+finish      flow/scripts/finish       final.odb      extraction, repair of nets over a slew or load limit, fill, views
+GDS         flow/scripts/gds.py       final.gds      stream with KLayout
+=========== ========================= ============== ==================================================================
+
+The repair rounds at global route hold slew and load 15% and 10% inside their limits, because extraction reads long nets of high
+fanout slower than the global-route estimate does. The finish stage extracts the routed design, and where a net is still over a
+limit it repairs that net alone, with every other net and cell held, then routes the design again from a new global route and
+extracts it once more.
+
+Synthesis keeps the register names of the RTL, so that the netlist can be compared with the RTL register by register. Unpacked
+arrays are not inferred as memories, and the five registers that a state-machine pass would recode carry
+``fsm_encoding = "none"``.
+
+13. Verification
 ================
 
 The Python reference model (model/) is bit-exact for AES, GHASH, GCM, Montgomery products, the ALU and the engine at instruction

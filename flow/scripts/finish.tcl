@@ -159,6 +159,110 @@ while {$misses > 0 && $round < $eco_rounds} {
   utl::info FLW 62 "extracted design rule misses after round $round: $misses"
 }
 
+# ============================================================================
+# Setup and hold repair by threshold flavour
+# ============================================================================
+# The flavours of a cell share its footprint and pins, so a swap needs no
+# new placement or routing, and the extracted parasitics stay valid. Cells on
+# paths short of setup become SLVT. On paths short of hold, LVT cells that
+# are not on a path short of setup become RVT.
+set eco_setup_margin [env_default ECO_SETUP_MARGIN 8]
+set eco_hold_margin  [env_default ECO_HOLD_MARGIN  3]
+
+proc swap_flavour {inst from to} {
+  set name [[$inst getMaster] getName]
+  if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" other]} {
+    return 0
+  }
+  if {[[ord::get_db] findMaster $other] eq "NULL"} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $other
+  return 1
+}
+
+# Cells on the data part of each path, launch register included
+proc path_cells {paths} {
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin  [get_property $point pin]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+proc setup_short {margin} {
+  find_timing_paths -path_delay max -slack_max $margin \
+    -group_path_count 500 -endpoint_path_count 1
+}
+
+proc hold_short {margin} {
+  find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 500 -endpoint_path_count 1
+}
+
+proc repair_setup_by_flavour {} {
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set paths [setup_short $::eco_setup_margin]
+    if {[llength $paths] == 0} {
+      return
+    }
+    set path_count [llength $paths]
+    set swapped    0
+    foreach inst [path_cells $paths] {
+      incr swapped [swap_flavour $inst L SL]
+      incr swapped [swap_flavour $inst R SL]
+    }
+    utl::info FLW 66 [format "setup pass %d: %d paths short of %.0f ps, %d cells to SLVT, WNS %.1f ps" \
+      $pass $path_count $::eco_setup_margin $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {$swapped == 0} {
+      return
+    }
+  }
+}
+
+proc repair_hold_by_flavour {} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set paths [hold_short $::eco_hold_margin]
+    if {[llength $paths] == 0} {
+      return
+    }
+    set path_count [llength $paths]
+    set cells      [path_cells $paths]
+    set critical   [dict create]
+    foreach inst [path_cells [setup_short [expr {$::eco_setup_margin + 20}]]] {
+      dict set critical [$inst getName] 1
+    }
+    set swapped {}
+    foreach inst $cells {
+      if {![dict exists $critical [$inst getName]] && [swap_flavour $inst L R]} {
+        lappend swapped $inst
+      }
+    }
+    if {[sta::worst_slack_cmd max] < 0} {
+      foreach inst $swapped {
+        swap_flavour $inst R L
+      }
+      utl::warn FLW 67 "hold pass $pass undone: it cost setup slack"
+      return
+    }
+    utl::info FLW 68 [format "hold pass %d: %d paths short of %.0f ps, %d cells to RVT, hold WNS %.1f ps" \
+      $pass $path_count $::eco_hold_margin [llength $swapped] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {[llength $swapped] == 0} {
+      return
+    }
+  }
+}
+
+repair_setup_by_flavour
+repair_hold_by_flavour
+report_corner_slack
+
 check_antennas -report_file $build_dir/antennas.rpt
 if {![design_is_routed]} {
   utl::error FLW 63 "repair left nets open"
