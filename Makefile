@@ -95,7 +95,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/placed.odb flow/scripts/cts.tcl flow/scripts/co
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/cts.odb flow/scripts/route.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
 	$(STAGE) CTS_ODB=$< ROUTED_ODB=$@ openroad -exit -no_splash flow/scripts/route.tcl
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb flow/scripts/finish.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/routed.odb flow/scripts/finish.tcl flow/scripts/views.tcl flow/scripts/corners.tcl $(STAGE_COMMON)
 	$(STAGE) ROUTED_ODB=$< FINAL_ODB=$@ FINAL_DEF=$(FLOW_DIR)/final.def \
 	  FINAL_NETLIST=$(FLOW_DIR)/final.v openroad -exit -no_splash flow/scripts/finish.tcl
 
@@ -106,8 +106,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/scripts/gds.py
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_SPEF = SPEF_SS=$(BUILD)/signoff_full/timing/parasitics/SS.spef \
-               SPEF_FF=$(BUILD)/signoff_full/timing/parasitics/FF.spef
+SIGNOFF_SPEF = SPEF_SS=$(BUILD)/signoff_full/parasitics/SS.spef \
+               SPEF_FF=$(BUILD)/signoff_full/parasitics/FF.spef
 
 # Every step runs even when an earlier one fails, so that a run lists every
 # miss, and the target fails at the end if any step did.

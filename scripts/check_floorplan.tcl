@@ -105,9 +105,13 @@ verdict keepout_grid [expr {$supply_shapes == 0}] "$supply_shapes M1-M4 supply s
 # the outline is larger than the logic needs, and above 58% at placement
 # the clock tree and hold buffers still to come would carry the routed
 # design well past the 54% target.
+# Fill is empty area, so it is not counted.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area     [expr {double([$core dx]) * [$core dy]}]

@@ -97,7 +97,7 @@ yosys -q -l "$work/cells.log" "$work/cells.ys" >/dev/null 2>&1 || fail "cell mod
 # ============================================================================
 iverilog -g2012 -I "$work" -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$root/tests/scan_shift_tb.sv" "$work/netlist.v" "$work/cells.v" \
-  "$root"/sim/models/*.sv "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" >"$work/compile.log" 2>&1 \
+  "$root"/sim/models/*.sv "$root"/sim/cells/*.sv >"$work/compile.log" 2>&1 \
   || { head -20 "$work/compile.log"; fail "compilation"; }
 vvp -n "$work/scan_shift.vvp" "+flops=$flops" >"$work/run.log" 2>&1 || true
 grep -E "^(chain|PASS|FAIL)" "$work/run.log" || true

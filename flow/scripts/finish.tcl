@@ -1,15 +1,16 @@
 # ============================================================================
-# finish.tcl : extracted repair of slew and load, fill and views
+# finish.tcl : repair on extracted parasitics, then fill and views
 # ============================================================================
 
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/corners.tcl
 
 set routed_db     [env_default ROUTED_ODB    $build_dir/routed.odb]
-set final_db      [env_default FINAL_ODB     $build_dir/final.odb]
-set final_def     [env_default FINAL_DEF     $build_dir/final.def]
-set final_netlist [env_default FINAL_NETLIST $build_dir/final.v]
+set rerouted_db   $build_dir/rerouted.odb
+set swap_file     $build_dir/flavour_swaps.tcl
 set eco_rounds    [env_default ECO_ROUNDS    1]
+
+file delete -force $rerouted_db $swap_file
 
 read_db $routed_db
 read_corner_libraries
@@ -139,6 +140,7 @@ proc eco_round {round} {
     -output_drc           $::build_dir/eco_drc_$round.rpt \
     -drc_report_iter_step 5 \
     -verbose              1
+  write_db $::rerouted_db
   return 1
 }
 
@@ -169,6 +171,8 @@ while {$misses > 0 && $round < $eco_rounds} {
 set eco_setup_margin [env_default ECO_SETUP_MARGIN 8]
 set eco_hold_margin  [env_default ECO_HOLD_MARGIN  3]
 
+set swaps [dict create]
+
 proc swap_flavour {inst from to} {
   set name [[$inst getMaster] getName]
   if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_${to}" other]} {
@@ -178,6 +182,7 @@ proc swap_flavour {inst from to} {
     return 0
   }
   replace_cell [get_cells [$inst getName]] $other
+  dict set ::swaps [$inst getName] $other
   return 1
 }
 
@@ -263,56 +268,23 @@ repair_setup_by_flavour
 repair_hold_by_flavour
 report_corner_slack
 
-check_antennas -report_file $build_dir/antennas.rpt
-if {![design_is_routed]} {
-  utl::error FLW 63 "repair left nets open"
+# ============================================================================
+# Fill and views
+# ============================================================================
+# Extraction drops the router's patches from the database in memory, so the
+# views are written by a session of its own, which applies the flavour swaps
+# to the routed database and extracts only after writing.
+set channel [open $swap_file w]
+dict for {name master} $swaps {
+  puts $channel [list $name $master]
 }
+close $channel
+utl::info FLW 69 "[dict size $swaps] flavour swaps written to $swap_file"
 
-# ============================================================================
-# Fill
-# ============================================================================
-# Plain filler only, since decap cells added after routing can break wire
-# spacing. The placer matches each gap's threshold implant, so every flavour
-# is offered.
-set fillers {}
-foreach flavour {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+if {[file exists $rerouted_db]} {
+  set ::env(BASE_ODB) $rerouted_db
+} else {
+  set ::env(BASE_ODB) $routed_db
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $final_db
-
-# ============================================================================
-# Final views
-# ============================================================================
-# The DEF feeds only the GDS, which must carry no blockage shapes, so the
-# keep-out's routing obstructions stay in the database alone.
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $final_def
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $final_netlist
-
-# ============================================================================
-# Reports
-# ============================================================================
-extract_corners $build_dir/final.spef
-
-utl::info FLW 53 "timing of the routed design, extracted"
-report_corner_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::info FLW 54 [format "mean register clock arrival %.1f ps at SS and %.1f ps at FF" \
-  [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
-report_clock_skew -setup -scenes slow -digits 1
-report_design_area
+set ::env(SWAP_FILE) $swap_file
+exec openroad -exit -no_splash [file dirname [info script]]/views.tcl >@ stdout 2>@ stderr
