@@ -423,14 +423,19 @@ scan        flow/scripts/scan         scan.odb       scan flop swap, scan ports
 placement   flow/scripts/place        placed.odb     global and detailed placement, chains stitched by place, repair
 clock tree  flow/scripts/cts          cts.odb        tree, SRAM clock pins on the register tree, repair at SS and FF
 route       flow/scripts/route        routed.odb     global route, two repair rounds, detailed route
-finish      flow/scripts/finish       final.odb      extraction, repair of nets over a slew or load limit, fill, views
+finish      flow/scripts/finish       final.odb      extraction, repair of slew, load, setup and hold, then fill and views
 GDS         flow/scripts/gds.py       final.gds      stream with KLayout
 =========== ========================= ============== ==================================================================
 
 The repair rounds at global route hold slew and load 15% and 10% inside their limits, because extraction reads long nets of high
 fanout slower than the global-route estimate does. The finish stage extracts the routed design, and where a net is still over a
 limit it repairs that net alone, with every other net and cell held, then routes the design again from a new global route and
-extracts it once more.
+extracts it once more. A clock net over the limit gets a copy of its driver, fed from the same net, which takes the farther half
+of its sinks. Setup and hold are then repaired on the extracted parasitics by swapping threshold flavours, which keeps every
+footprint and wire: cells on paths within 8 ps of a setup miss become SLVT, and combinational LVT cells on paths within 3 ps of
+a hold miss become RVT unless they also lie on a path within 28 ps of a setup miss. Extraction drops the router's patches from the
+database in memory, so the final database, netlist and DEF are written by a second session (flow/scripts/views.tcl), which
+applies the same swaps to the routed database and extracts only after writing.
 
 Synthesis keeps the register names of the RTL, so that the netlist can be compared with the RTL register by register. Unpacked
 arrays are not inferred as memories, and the five registers that a state-machine pass would recode carry

@@ -63,14 +63,34 @@ Diagnosis and fixes:
   once the constant top bit of the event word was no longer stored. Those changes went into the RTL and synthesis ahead
   of run 06.
 - The 9 missing GDS wires match the 9 warnings of KLayout's DEF reader about joined paths with short end segments,
-  3 nm router stubs with no end extension. Reading the DEF with joined paths gave the same merged geometry, so the
-  cause is not settled.
+  3 nm router stubs with no end extension, which the next section traces to the same lost patches.
 - The worst clock-pin slew at TT is on the gated branch of one GHASH queue entry, whose ten flops spread over
   45 x 23 um. The placement estimate gives 57 ps there, against 94 ps extracted. Clock trees built from this placement
   with other cluster sizes, cluster diameters and buffer lists gave the same worst pin and slew.
-- The worst IR drop is at the east edge, where the two MAC stores stand beyond the last M9 strap pair (x = 197.4 and
-  200 um on a core that ends at 206.9 um). Run 04, 3 um narrower, read 2.39%.
+- The worst IR drop is on the MAC store at the east edge (x = 198.5 to 206.9 um), at the end of the M8 and M9 mesh,
+  whose last strap pair lies at x = 197.4 and 200 um, and the standard cells in the northeast corner read 19.4 mV
+  (2.8%). Run 04, 3 um narrower and with the stores 3 um further west, read 2.39%. The fix is not yet made.
 
 The project's own scripts also failed for their own reasons: the scan-shift simulation had no model of the tree's
 ICGx2_ASAP7_75t_SL, the register-file report and the clock-tree check looked for sign-off's parasitics in the wrong
 folder, and the floorplan check counted filler cells in the utilization (95.5%). All three were corrected.
+
+Finish stage again
+==================
+
+The corrected finish stage (repair on extracted parasitics, then views from a session of its own) was run again on run
+05's routed database, and sign-off's routing, drc, lvs and slack checks were run on its result (``--only``). All four
+passed, with 47 flavour swaps:
+
+.. code-block:: text
+
+   [INFO FLW-0066] setup pass 1: 14 paths short of 8 ps, 27 cells to SLVT, WNS 8.3 ps
+   [INFO FLW-0068] hold pass 1: 10 paths short of 3 ps, 20 cells to RVT, hold WNS 2.8 ps
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   figures: wire_length_um=5.1931e+05 period_ns=1.0343 setup_slack_ns=0.026443 hold_slack_ns=0.003377
+
+The 9 missing GDS wires were gone as well: with the patches kept, KLayout's DEF reader gave no warning about joined
+paths, so the 3 nm stubs were what was left of patches that extraction had removed.

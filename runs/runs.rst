@@ -2,8 +2,9 @@
 Runs
 ==========
 
-Each run that decided something has a record beside this table. Slack is setup at SS unless stated, with
-placement parasitics and an ideal clock before the clock tree. Utilization is on the core less the
+Each run that decided something has a record beside this table. Slack is setup at SS and hold at FF, with
+placement parasitics and an ideal clock before the clock tree, and with extraction once routed. The row
+"finished" of a run is sign-off's own figure on its final database. Utilization is on the core less the
 keep-out. Columns without a figure were not reached in that run.
 
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================
@@ -15,4 +16,8 @@ Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC  
 04      clock tree   205 x 157.7 +23.5      0          +6.8                                       70,286
 04      global route 205 x 157.7 +0.8       0          +10.0      0                   55.5           70,286
 04      routed       205 x 157.7 +16.4      0          +0.1                0       55.5           70,286
+05      placement    208 x 160   +1.1       0                                      51.1           70,286
+05      global route 208 x 160   +1.4       0          +3.7       0                                   70,286
+05      routed       208 x 160   -23.8      -0.024     -0.7                0                      70,286
+05      finished     208 x 160   +26.4      0          +3.4                0                      70,286
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================

@@ -71,6 +71,69 @@ proc violating_nets {} {
   return [dict keys $nets]
 }
 
+# Next stronger cell of the same family and flavour, or "" at the top
+proc stronger_master {master} {
+  set name [$master getName]
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_([A-Z]+)$} $name -> family whole fraction flavour]} {
+    return ""
+  }
+  set drive [expr {$whole + ($fraction eq "" ? 0.0 : 0.5)}]
+  set best ""
+  set best_drive 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [$candidate getName]
+      if {![regexp "^${family}x(\\d+)(p\\d+)?f?_ASAP7_75t_${flavour}\$" $other -> other_whole other_fraction]} {
+        continue
+      }
+      set other_drive [expr {$other_whole + ($other_fraction eq "" ? 0.0 : 0.5)}]
+      set usable [expr {$other_drive > $drive && $other_drive < $best_drive}]
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $other]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# A net that the repair left as it was gets a stronger driver, which also
+# raises the driver's load limit, or a buffer after its driver.
+set eco_buffers 0
+
+proc upsize_unrepaired {names masters} {
+  foreach name $names {
+    foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $masters [$inst getName]]
+          && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        continue
+      }
+      set master [stronger_master [$inst getMaster]]
+      if {$master eq ""} {
+        set dbu [[$::block getTech] getDbUnitsPerMicron]
+        set box [$inst getBBox]
+        incr ::eco_buffers
+        insert_buffer \
+          -net         $name \
+          -buffer_cell BUFx4f_ASAP7_75t_L \
+          -location    [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+          -buffer_name eco_buffer_$::eco_buffers \
+          -net_name    eco_net_$::eco_buffers
+        utl::info FLW 74 "[$inst getName] has no stronger cell, so a buffer takes its load"
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $master
+      utl::info FLW 75 "[$inst getName] upsized to $master"
+    }
+  }
+}
+
 proc repair_violating_nets {names} {
   estimate_parasitics -placement
   set held {}
@@ -87,6 +150,59 @@ proc repair_violating_nets {names} {
 # A detailed route over the old wires of a database read from disk doubled
 # every net and stopped near a million violations, so a repair round routes
 # the whole design again from a fresh global route.
+# The resizer leaves clock nets alone. A clock net over the slew limit gets
+# a sibling of its driver, fed from the same net, which takes the half of
+# the sinks farther from the driver, so both halves keep the tree's depth.
+proc split_clock_net {net} {
+  set block  $::block
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::warn FLW 72 "clock net [$net getName] has no buffer driver to copy"
+    return 0
+  }
+  set driver_x [[$driver getBBox] xMin]
+  set driver_y [[$driver getBBox] yMin]
+  set ranked {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+  }
+  set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+  if {[llength $far] == 0} {
+    return 0
+  }
+
+  set name    [$driver getName]_split
+  set sibling [odb::dbInst_create $block [$driver getMaster] $name]
+  set output  [odb::dbNet_create $block [$net getName]_split]
+  $output setSigType CLOCK
+  [$sibling findITerm A] connect [[$driver findITerm A] getNet]
+  [$sibling findITerm Y] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    $iterm disconnect
+    $iterm connect $output
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $sibling setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $sibling setPlacementStatus PLACED
+  global_connect
+  utl::info FLW 73 "clock net [$net getName]: [llength $far] sinks moved to $name"
+  return 1
+}
+
 proc eco_round {round} {
   set block $::block
   set masters [dict create]
@@ -96,7 +212,20 @@ proc eco_round {round} {
 
   set targets [lsort [violating_nets]]
   utl::info FLW 65 "repair round $round: [llength $targets] nets over a limit"
-  repair_violating_nets $targets
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] $net
+  }
+  set signals {}
+  foreach name $targets {
+    if {[dict exists $clock_nets $name]} {
+      split_clock_net [dict get $clock_nets $name]
+    } else {
+      lappend signals $name
+    }
+  }
+  repair_violating_nets $signals
+  upsize_unrepaired $signals $masters
 
   set changed {}
   foreach inst [$block getInsts] {
@@ -166,8 +295,9 @@ while {$misses > 0 && $round < $eco_rounds} {
 # ============================================================================
 # The flavours of a cell share its footprint and pins, so a swap needs no
 # new placement or routing, and the extracted parasitics stay valid. Cells on
-# paths short of setup become SLVT. On paths short of hold, LVT cells that
-# are not on a path short of setup become RVT.
+# paths short of setup become SLVT. On paths short of hold, combinational LVT
+# cells that are not on a path short of setup become RVT. Registers keep
+# their flavour, since an RVT flop needs more hold time.
 set eco_setup_margin [env_default ECO_SETUP_MARGIN 8]
 set eco_hold_margin  [env_default ECO_HOLD_MARGIN  3]
 
@@ -243,17 +373,21 @@ proc repair_hold_by_flavour {} {
     foreach inst [path_cells [setup_short [expr {$::eco_setup_margin + 20}]]] {
       dict set critical [$inst getName] 1
     }
+    set hold_before [sta::worst_slack_cmd min]
     set swapped {}
     foreach inst $cells {
-      if {![dict exists $critical [$inst getName]] && [swap_flavour $inst L R]} {
+      if {[dict exists $critical [$inst getName]] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[swap_flavour $inst L R]} {
         lappend swapped $inst
       }
     }
-    if {[sta::worst_slack_cmd max] < 0} {
+    if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $hold_before} {
       foreach inst $swapped {
         swap_flavour $inst R L
       }
-      utl::warn FLW 67 "hold pass $pass undone: it cost setup slack"
+      utl::warn FLW 67 "hold pass $pass undone: it cost setup slack or hold slack"
       return
     }
     utl::info FLW 68 [format "hold pass %d: %d paths short of %.0f ps, %d cells to RVT, hold WNS %.1f ps" \
