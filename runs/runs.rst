@@ -20,4 +20,8 @@ Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC  
 05      global route 208 x 160   +1.4       0          +3.7       0                                   70,286
 05      routed       208 x 160   -23.8      -0.024     -0.7                0                      70,286
 05      finished     208 x 160   +26.4      0          +3.4                0                      70,286
+06      placement    208 x 160   +95.1      0                                      50.6           70,607
+06      clock tree   208 x 160   +54.6      0          +7.0                                           70,607
+06      global route 208 x 160   +0.2       0          +10.0      0                                   70,607
+06      finished     208 x 160   -9.8       -0.039     +4.5                0       54.1           70,607
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================
