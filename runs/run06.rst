@@ -92,6 +92,8 @@ when hold gets worse. These changes had not been through sign-off when this reco
 
 The IR drop is not repaired. The worst points lie on the MAC stores at the east edge (x = 198.5 to 206.9 um), at the
 end of the M8 and M9 mesh, whose last strap pair is at x = 197.4 and 200 um. Run 04, with the stores 3 um further west,
-read 2.39%. The grid needs its upper straps placed from the outline so that the east column of stores lies under them.
+read 2.39%. A query of the placed database over u_mac_multiplicand found, for each supply, 4 M5 straps, 6 M6 straps,
+one M8 and one M9 strap, but no M7 strap and no via between M6 and M8, so the store's current runs along M6 to the M7
+straps west of it. The macro grid needs its own M7 straps with vias up to M8.
 
 Not run: the hand-off views (``make handoff``) were not built from this database.

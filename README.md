@@ -34,7 +34,7 @@ Open items after run 06 (signoff/pending has each with its figure):
 
 All of the timing and clock misses trace to one clock net, clknet_5_24_0_clk_regs, which routed with 5.8 kOhm of wire and
 reads 400 ps at its 13 leaf buffers. The finish stage now gives such a net a second driver and buffers such a load, but that
-change has not yet been through sign-off. The IR drop needs more of the M8 and M9 mesh over the east column of MAC stores.
+change has not yet been through sign-off. The IR drop needs M7 straps and vias up to M8 over the east column of MAC stores, which the grid leaves out.
 Runs 05 and 06 are described in runs/run05.rst and runs/run06.rst.
 
 ## Targets and results
