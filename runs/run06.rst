@@ -96,4 +96,10 @@ read 2.39%. A query of the placed database over u_mac_multiplicand found, for ea
 one M8 and one M9 strap, but no M7 strap and no via between M6 and M8, so the store's current runs along M6 to the M7
 straps west of it. The macro grid needs its own M7 straps with vias up to M8.
 
-Not run: the hand-off views (``make handoff``) were not built from this database.
+Hand-off views
+==============
+
+The hand-off script (``flow/scripts/handoff.tcl``, one session a corner, as ``make handoff`` runs it) wrote the LEF,
+the netlist, Liberty and SPEF at SS and FF and the SDC from this run's first final database. The two timing views keep
+their corners apart: the clock-to-output of ``egress_valid`` at the smallest load reads 424.4 ps at SS and 260.7 ps at
+FF. The views were not checked further, and they come from the database before the finish stage's last changes.
