@@ -428,10 +428,10 @@ GDS         flow/scripts/gds.py       final.gds      stream with KLayout
 =========== ========================= ============== ==================================================================
 
 The repair rounds at global route hold slew and load 15% and 10% inside their limits, because extraction reads long nets of high
-fanout slower than the global-route estimate does. The finish stage extracts the routed design, and where a net is still over a
-limit it repairs that net alone, with every other net and cell held, then routes the design again from a new global route and
-extracts it once more. A clock net over the limit gets a copy of its driver, fed from the same net, which takes the farther half
-of its sinks. Setup and hold are then repaired on the extracted parasitics by swapping threshold flavours, which keeps every
+fanout slower than the global-route estimate does. The finish stage extracts the routed design and reports every net still over a
+limit. With ``ECO_ROUNDS`` set, it repairs those nets alone, with every other net and cell held (a clock net gets a copy of its
+driver, fed from the same net, for the farther half of its sinks), then routes the whole design again from a new global route.
+That round is off by default, because on run 06 the new routing put 73 nets over a limit where 14 had been. Setup and hold are then repaired on the extracted parasitics by swapping threshold flavours, which keeps every
 footprint and wire: cells on paths within 8 ps of a setup miss become SLVT, and combinational LVT cells on paths within 3 ps of
 a hold miss become RVT unless they also lie on a path within 28 ps of a setup miss. Extraction drops the router's patches from the
 database in memory, so the final database, netlist and DEF are written by a second session (flow/scripts/views.tcl), which

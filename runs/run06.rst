@@ -85,10 +85,29 @@ setup at SS and +4.5 ps of hold at FF. The clock-tree check passed shift mode to
 Fixes that followed
 ===================
 
-The finish stage now gives a clock net over the slew limit a second driver, a copy of the first fed from the same net,
-which takes the farther half of its sinks, so both halves keep the tree's depth. A net that the resizer leaves gets a
+The finish stage was given a repair for such a net: a clock net over the slew limit gets a second driver, a copy of the
+first fed from the same net, which takes the farther half of its sinks, and a net that the resizer leaves gets a
 stronger driver, or a buffer after it where the family has none. Hold swaps now leave registers alone and are undone
-when hold gets worse. These changes had not been through sign-off when this record was written.
+when hold gets worse.
+
+That repair was run on this run's routed database (``make finish gds``, 12 threads). It split the clock net and
+buffered the load, and the design was routed again from a new global route (0 router violations after 7 iterations).
+Sign-off's slack, electrical and clocks checks on the result (``--only``) read it worse than before:
+
+.. code-block:: text
+
+   [INFO FLW-0062] extracted design rule misses after round 1: 73
+   fail slew/func/SS: 68 pins over; worst u_ingress/_11995_/B1 0.5415 ns (at most 0.32)
+   fail capacitance/func/SS: 4 pins over; worst u_mac/u_ghash/_6836_/Y 30.43 fF (at most 23.04)
+   fail hold/func/FF: -0.063841 ns (at least 0), ... 167 of 20313 endpoints miss
+   fail slew/func/TT: 267.55 ps (at most 60), u_mac/u_ghash/g_queue[4].data[117]$_DFF_P_/CLK; 449 of 9726 pins over
+   figures: period_ns=1.0343 setup_slack_ns=0.014393 hold_slack_ns=-0.063841
+
+Setup came back to +14.4 ps, but the new routing left other long nets and clock nets slower than the global-route
+repair had allowed for, and hold broke. A repair round that routes the whole design again throws away the margins that
+the route stage's repair set on the old wiring, so it is now off by default (``ECO_ROUNDS``). The next attempt should
+repair the one clock net before detailed routing, or route only the changed nets, which the router could not do from a
+database read from disk (a million violations in a trial on run 04).
 
 The IR drop is not repaired. The worst points lie on the MAC stores at the east edge (x = 198.5 to 206.9 um), at the
 end of the M8 and M9 mesh, whose last strap pair is at x = 197.4 and 200 um. Run 04, with the stores 3 um further west,

@@ -8,7 +8,7 @@ source [file dirname [info script]]/corners.tcl
 set routed_db     [env_default ROUTED_ODB    $build_dir/routed.odb]
 set rerouted_db   $build_dir/rerouted.odb
 set swap_file     $build_dir/flavour_swaps.tcl
-set eco_rounds    [env_default ECO_ROUNDS    1]
+set eco_rounds    [env_default ECO_ROUNDS    0]
 
 file delete -force $rerouted_db $swap_file
 
@@ -149,7 +149,9 @@ proc repair_violating_nets {names} {
 
 # A detailed route over the old wires of a database read from disk doubled
 # every net and stopped near a million violations, so a repair round routes
-# the whole design again from a fresh global route.
+# the whole design again from a fresh global route. On run 06 that turned 14
+# extracted misses into 73 and broke hold, so the rounds are off unless
+# ECO_ROUNDS is set.
 # The resizer leaves clock nets alone. A clock net over the slew limit gets
 # a sibling of its driver, fed from the same net, which takes the half of
 # the sinks farther from the driver, so both halves keep the tree's depth.

@@ -33,8 +33,8 @@ Open items after run 06 (signoff/pending has each with its figure):
 - Static IR drop is 3.91% on VDD and 3.26% on VSS at the east MAC store, against 2.5%.
 
 All of the timing and clock misses trace to one clock net, clknet_5_24_0_clk_regs, which routed with 5.8 kOhm of wire and
-reads 400 ps at its 13 leaf buffers. The finish stage now gives such a net a second driver and buffers such a load, but that
-change has not yet been through sign-off. The IR drop needs M7 straps and vias up to M8 over the east column of MAC stores, which the grid leaves out.
+reads 400 ps at its 13 leaf buffers. A repair of that net followed by a full reroute of the design made the result worse
+(73 nets over a limit, hold -63.8 ps at FF), so that round is off by default (runs/run06.rst). The IR drop needs M7 straps and vias up to M8 over the east column of MAC stores, which the grid leaves out.
 Runs 05 and 06 are described in runs/run05.rst and runs/run06.rst.
 
 ## Targets and results
