@@ -367,11 +367,8 @@ can lie on the macro's far side from every sink. Such a buffer is moved to the s
 single wire from its parent crosses the macro. A buffer beside the ``clk`` pin drives the tree's two roots. The SRAM clock pins are hung on the register tree after it is built. The route stage reads every
 clock pin's slew with global-route parasitics and stops before detailed routing when one is over its limit.
 
-Every flip-flop is replaced by its scan twin after synthesis and stitched into 8 chains of one vertical stripe each, balanced within
-5% by count. Within a stripe the flops of one clock gate, or the ungated flops, are stitched in one run, ordered by place. A link
-between two clock branches needs hold buffers for the derate on the clock paths below their split point, so grouping by clock net
-took the tree stage's hold buffers from 6,241 to 1,580 in a trial (runs/run07.rst). No chain ends on the first register of the
-reset pipeline.
+Every flip-flop is replaced by its scan twin after synthesis and stitched into 8 chains, balanced within 5% by count and ordered by
+placement. No chain ends on the first register of the reset pipeline.
 
 10. Floorplan
 =============
