@@ -480,9 +480,14 @@ a hold miss become RVT unless they also lie on a path within 28 ps of a setup mi
 database in memory, so the final database, netlist and DEF are written by a second session (flow/scripts/views.tcl), which
 applies the same swaps to the routed database and extracts only after writing.
 
-An optional stage (flow/scripts/eco.tcl, ``make eco``) repairs the routed database by resizing and buffering only the
-failing paths and nets, and routes the touched nets alone with every other net's wire kept. Its detailed route still passes
-over the whole die (about 30 minutes a pass), it has not yet completed a route, and it is not part of ``make signoff``.
+An optional stage (flow/scripts/eco.tcl, ``make eco``) repairs the routed database. Its targets are the endpoints whose
+slack is under a margin (``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``, 0 ps by default) and the nets over a slew or
+load limit. It sizes or buffers only those, legalizes the new and resized cells with every other cell locked, and routes
+the touched nets alone. The router would otherwise rip up every net in its first pass, so each untouched net is held as
+fixed special wiring during the route and made regular again afterwards, with its own wire. On run 07's routed database
+with a hold margin of 5 ps, the stage added 17 hold buffers, sized up one driver, routed 38 nets in three passes (3
+minutes, 8.4 GB) to no violation and raised hold at FF from +1.6 to +5.1 ps, with setup unchanged (the flow's own
+timer). It is not part of ``make signoff``.
 
 Synthesis keeps the register names of the RTL, so that the netlist can be compared with the RTL register by register. Unpacked
 arrays are not inferred as memories, and the five registers that a state-machine pass would recode carry

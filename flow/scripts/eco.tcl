@@ -77,9 +77,9 @@ proc extract_corners {spef} {
 
 # Slack and name of each failing endpoint. The paths are read at once,
 # since the next search frees them.
-proc failing_endpoints {delay scene} {
+proc failing_endpoints {delay scene {margin 0}} {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin \
                   -group_path_count 100000 -endpoint_path_count 1] {
     lappend endpoints [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
@@ -140,10 +140,15 @@ read_spef -corner fast $eco_spef
 # ============================================================================
 # Targets
 # ============================================================================
-set setup_targets [failing_endpoints max slow]
-set hold_targets  [failing_endpoints min fast]
+# An endpoint is a target when its slack is under the margin, so that the
+# stage can also raise a thin margin on a passing database.
+set eco_setup_margin [env_default ECO_SETUP_MARGIN 0]
+set eco_hold_margin  [env_default ECO_HOLD_MARGIN  0]
+
+set setup_targets [failing_endpoints max slow $eco_setup_margin]
+set hold_targets  [failing_endpoints min fast $eco_hold_margin]
 set net_targets   [violating_nets]
-utl::info FLW 84 "[llength $setup_targets] setup and [llength $hold_targets] hold endpoints failing, [llength $net_targets] nets over a slew or capacitance limit"
+utl::info FLW 84 "[llength $setup_targets] setup endpoints under $eco_setup_margin ps and [llength $hold_targets] hold endpoints under $eco_hold_margin ps, [llength $net_targets] nets over a slew or capacitance limit"
 foreach endpoint $setup_targets {
   puts [format "  setup %8.1f ps  %s" {*}$endpoint]
 }
@@ -327,13 +332,17 @@ foreach name $net_targets {
   }
 }
 
+# Signal nets over a slew or capacitance limit
+foreach name $signal_targets {
+  repair_signal_net $name
+}
+
 # Parasitics of the changed nets
 # Changed nets are estimated from placement, and every other net keeps its
-# extracted parasitics. The clock splits come before the estimator watches
-# the database, since the resizer refuses to run after edits that it has
-# seen (EST-0104), and one estimate of the whole design must precede an
-# estimate of a single net, which crashes otherwise. A split net keeps
-# stale parasitics until it is estimated again, and the timer is not told.
+# extracted parasitics. The clock splits and the driver repairs come before
+# the estimator watches the database, since the resizer refuses to run after
+# edits that it has seen (EST-0104), and one estimate of the whole design
+# must precede an estimate of a single net, which crashes otherwise.
 estimate_parasitics -placement
 read_spef -corner slow $eco_spef
 read_spef -corner fast $eco_spef
@@ -342,19 +351,12 @@ foreach net [changed_nets] {
 }
 sta::delays_invalid
 
-# Signal nets over a slew or capacitance limit
-foreach name $signal_targets {
-  repair_signal_net $name
-}
 report_figures "slew and load repaired, changed nets estimated"
 
 # Setup and hold
 # Only sizing is allowed for setup, and buffers are left in place, so that
 # no hold buffer is taken out. Pin swaps are skipped as well, since they
 # change the wiring of cells that are otherwise left alone.
-set eco_setup_margin [env_default ECO_SETUP_MARGIN 0]
-set eco_hold_margin  [env_default ECO_HOLD_MARGIN  0]
-
 repair_timing -setup \
   -setup_margin       $eco_setup_margin \
   -skip_pin_swap \
@@ -395,11 +397,13 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.
 # ============================================================================
 # Detailed route of the touched nets
 # ============================================================================
-# A database read from disk keeps every net's guides from the route stage,
-# and the router lays a track assignment along every guide, on top of wires
-# that it keeps, which doubled every net in an earlier trial. So only the
-# touched nets keep guides and lose their wires, and every other net keeps
-# its wires and loses its guides.
+# The router rips up and routes again every regular net in its first pass,
+# however few nets have changed: a trial that kept the untouched wires and
+# dropped their guides spent 32 minutes and 26 GB on that pass and left
+# 1,582 violations. So every untouched net is made special for the route,
+# with its wires copied as special wires, which the router keeps as fixed
+# shapes. Only the touched nets are routed, along their new guides. The
+# copies are removed and the nets made regular again afterwards.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -426,6 +430,103 @@ foreach name [env_default ECO_OPEN_NETS ""] {
 }
 utl::info FLW 92 "[dict size $touched] nets to route again"
 
+# Wires of one net as special wires, patches included, and the net special
+proc hold_net {net} {
+  set wire  [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+
+  # Segments and vias
+  set iterator [odb::new_dbWirePathItr]
+  set path     [odb::new_dbWirePath]
+  set entry    [odb::new_dbWirePathShape]
+  odb::dbWirePathItr_begin $iterator $wire
+  while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+    while {[odb::dbWirePathItr_getNextShape $iterator $entry]} {
+      set shape [odb::dbWirePathShape_shape_get $entry]
+      if {[odb::dbShape_isVia $shape]} {
+        set point [odb::dbWirePathShape_point_get $entry]
+        set via   [odb::dbShape_getTechVia $shape]
+        if {$via eq "NULL"} {
+          set via [odb::dbShape_getVia $shape]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+      } else {
+        hold_rect $swire [odb::dbShape_getTechLayer $shape] \
+          [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
+          [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $entry
+
+  # Patches, which the path iterator skips. Their offsets are read from the
+  # wire's operands, and their origin and layer from the decoder.
+  set offsets {}
+  set length  [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                            [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    $net setSpecial
+    return
+  }
+  set decoder [odb::new_dbWireDecoder]
+  odb::dbWireDecoder_begin $decoder $wire
+  set layer NULL
+  set x     0
+  set y     0
+  set patch 0
+  while {[set opcode [odb::dbWireDecoder_next $decoder]] != 12} {
+    switch $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [odb::dbWireDecoder_getLayer $decoder]
+      }
+      4 - 5 {
+        lassign [odb::dbWireDecoder_getPoint $decoder] x y
+      }
+      6 - 7 {
+        if {$opcode == 6} {
+          set via [odb::dbWireDecoder_getVia $decoder]
+        } else {
+          set via [odb::dbWireDecoder_getTechVia $decoder]
+        }
+        if {[$via getTopLayer] eq $layer} {
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$via getTopLayer]
+        }
+      }
+      8 {
+        lassign [lindex $offsets $patch] dx1 dy1 dx2 dy2
+        incr patch
+        hold_rect $swire $layer \
+          [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+          [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {$patch != [llength $offsets]} {
+    utl::error FLW 96 "net [$net getName]: [llength $offsets] patches in the wire, $patch decoded"
+  }
+  $net setSpecial
+}
+
+# A rectangle as a special wire along its longer side, with square ends
+proc hold_rect {swire layer x1 y1 x2 y2} {
+  if {$x2 - $x1 >= $y2 - $y1} {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 1 [expr {$y2 - $y1}]
+  } else {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 2 [expr {$x2 - $x1}]
+  }
+}
+
+set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -437,15 +538,66 @@ foreach net [$block getNets] {
     if {[llength [$net getGuides]] == 0 && [$net getTermCount] > 1} {
       utl::error FLW 93 "net [$net getName] has no guides to route along"
     }
-  } else {
-    $net clearGuides
+    continue
   }
+  $net clearGuides
+  if {[$net getWire] ne "NULL"} {
+    hold_net $net
+    lappend held [list $net [$net getWire]]
+  }
+}
+
+# The router writes back every net it read, special ones included, and so
+# destroys the held nets' wires (run 07: all 75,552 lost in a trial). Each
+# wire is therefore detached while the router runs and attached again after.
+foreach entry $held {
+  [lindex $entry 1] detach
+}
+utl::info FLW 97 "[llength $held] nets held as fixed shapes during the route"
+
+# Pin access
+# New and resized cells have no pin access entry, and the router crashes
+# when it writes back a mix of old and new entries, so every entry is
+# cleared and the router computes pin access for every cell again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPinAccessIdx] >= 16} {
+    utl::error FLW 99 "[$inst getName] has pin access entry [$inst getPinAccessIdx], beyond the 16 that are cleared"
+  }
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index < 16} {incr index} {
+        $mpin clearPinAccess $index
+      }
+    }
+  }
+}
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
 }
 
 detailed_route \
   -output_drc           $build_dir/eco_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1
+
+set lost 0
+foreach entry $held {
+  lassign $entry net wire
+  $net destroySWires
+  $net clearSpecial
+  $wire attach $net
+  if {[$net getWire] ne $wire} {
+    incr lost
+  }
+}
+if {$lost > 0} {
+  utl::error FLW 100 "$lost held nets lost their wires in the route"
+}
 
 set violations 0
 set channel [open $build_dir/eco_drc.rpt r]
@@ -456,7 +608,10 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 utl::info FLW 94 "$violations router violations after the repair"
-if {![design_is_routed]} {
+if {$violations > 0} {
+  utl::error FLW 98 "the repair's route left $violations violations, see $build_dir/eco_drc.rpt"
+}
+if {![design_is_routed -verbose]} {
   utl::error FLW 95 "detailed route left nets open"
 }
 write_db $eco_db

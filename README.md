@@ -93,7 +93,7 @@ project's own checks, and fails at the end if any of them failed.
 | `make early`, `make check-floorplan` | constraints on the placed database, floorplan and scan targets |
 | `make four-state`, `make scan-shift`, `make regfile-report`, `make slvt-share`, `make clock-tree` | the project's own checks |
 | `make hold-buffers` | the tree stage's hold buffers by class and cause |
-| `make eco` | optional repair of the routed database (its route has not yet run to the end; not part of `make signoff`) |
+| `make eco` | optional repair of the routed database, endpoints under `ECO_SETUP_MARGIN` or `ECO_HOLD_MARGIN` and nets over a limit, with only the touched nets routed again (not part of `make signoff`) |
 
 ## Layout of the repository
 
