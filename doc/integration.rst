@@ -9,8 +9,9 @@ BEREA-CPE Integration Notes
 leaves its southwest corner free on M1 to M4 for the tile's process and thermal monitor. What the block does at its ports is
 specified in doc/interface.rst. These notes give what the tile needs to place, connect, time and power it.
 
-The block passed sign-off on run 07 (README). Every figure below names its run. The views were last built from run 07's final
-database and read back against its sign-off (runs/handoff07.rst). They will be built again from the release run.
+Release 1.0 passed sign-off on run 09, the release run (README). Every figure below names its run, and run 09's figures equal
+run 07's, since its final database repeats run 07's byte for byte. The views were built from run 09's final database and
+read back against its sign-off (runs/handoff09.rst).
 
 2. Views
 ========
@@ -79,15 +80,15 @@ die's west or south edge, since the block obstructs M1 to M4 along the keep-out'
 5. Supply
 =========
 
-VDD and VSS are block pins on M9 only, as vertical straps 1.6 um wide from y = 1.07 to 157.69 um. Run 07 has 11 straps of
+VDD and VSS are block pins on M9 only, as vertical straps 1.6 um wide from y = 1.07 to 157.69 um. Run 09 has 11 straps of
 each, VSS from x = 1.08 + 20k um and VDD from x = 3.68 + 20k um (k = 0 to 10), so a pair lies within 1 um of each core edge.
-The abstract of run 07 carries all 22 straps. The tile's grid must connect to these straps on M9.
+The abstract of run 09 carries all 22 straps. The tile's grid must connect to these straps on M9.
 
 The static IR drop limit of 2.5% of the supply per rail covers the block and the tile together, since their drops add.
 Sign-off measures the block alone at the workload's power at TT (0.7 V), with each supply fed over its M9 block pins, the
 highest layer of its pins. The tile's share is 2.5% less the block's figure.
 
-Run 07 read 1.64% on VDD (11.5 mV, at ``u_mac_operand``) and 1.72% on VSS (12.0 mV, at ``u_mac_modulus``), which leaves
+Run 09 read 1.64% on VDD (11.5 mV, at ``u_mac_operand``) and 1.72% on VSS (12.0 mV, at ``u_mac_modulus``), which leaves
 the tile 0.78 points of the budget. Run 06, before the grid reached the east MAC stores, read 3.91% and 3.26%.
 
 6. Clock and reset
@@ -96,7 +97,7 @@ the tile 0.78 points of the budget. Run 06, before the grid reached the east MAC
 The block has one clock, ``clk``, at 1.0343 ns in ``func`` and 5.0 ns in ``shift``, and its own tree starts at the ``clk``
 pin on the south edge. Because the port budgets count from the mean clock arrival at the block's registers, the tile's clock
 must reach the ``clk`` pin that much ahead of its own registers to use the budgets as given. The insertion delay and the skew
-of the port registers are given in the following table (run 07, scripts/check_clock_tree.tcl on sign-off's parasitics).
+of the port registers are given in the following table (run 09, scripts/check_clock_tree.tcl on sign-off's parasitics).
 
 ====== ====== ============================== ============================== =====================
 Mode   Corner Register insertion, min, mean, Port registers against the     SRAM clock pins, mean
@@ -119,7 +120,7 @@ asynchronous reset and needs no reset synchronizer of its own, since the tile's 
 =======
 
 Every flip-flop is a scan flop, stitched into 8 chains from ``scan_in[i]`` to ``scan_out[i]`` of 1,215 or 1,216 flops each,
-9,726 in all (run 07). Each scan cell inverts its data from SI to QN, so a chain inverts when its length is odd. The tile's
+9,726 in all (run 09). Each scan cell inverts its data from SI to QN, so a chain inverts when its length is odd. The tile's
 test controller holds ``scan_enable`` at 0 in ``func`` and at 1 during shift at up to 200 MHz. Clock gates are transparent
 while ``scan_enable`` is 1.
 
@@ -132,7 +133,7 @@ Without it the shift SDC refers to another register and the gated registers go u
 ========
 
 Sign-off computes the power at TT with the activity of the bench's sustained workload (eight threads on AES-128-GCM records,
-29.9 us) and extracted parasitics. Its figures for run 07 are given in the following table.
+29.9 us) and extracted parasitics. Its figures for run 09 are given in the following table.
 
 =============================== ============ ============
 Item                            One engine   64 engines
@@ -147,7 +148,7 @@ Leakage (included above)        1.22 mW      78.1 mW
 
 The macro figure holds 32.8 mW from the SRAM views and the specification's 22.5 mW added for the drop analysis (4 mW per
 256x128, 2.5 mW for the 256x64 and 2 mW per 128x64). The supply current of one engine is 109 mA at 0.7 V, or 7.0 A for 64
-engines. SLVT cells are 1.6% of the cells (1,170 of 74,721, run 07), against the specification's 25%, and the rest are LVT and RVT.
+engines. SLVT cells are 1.6% of the cells (1,170 of 74,721, run 09), against the specification's 25%, and the rest are LVT and RVT.
 
 9. Bring-up
 ===========

@@ -6,7 +6,8 @@ Each run that decided something has a record beside this table. Slack is setup a
 placement parasitics and an ideal clock before the clock tree, and with extraction once routed. The row
 "finished" of a run is sign-off's own figure on its final database. Utilization is on the core less the
 keep-out. Columns without a figure were not reached in that run. Run 08 stopped at the route stage's clock-slew gate
-(runs/run08.rst), and the row "07 ECO" is run 07's routed database after the ECO stage (runs/eco07.rst).
+(runs/run08.rst), the row "07 ECO" is run 07's routed database after the ECO stage (runs/eco07.rst), and run 09 is the
+release run (runs/run09.rst).
 
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================
 Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC     Util. %        Cells (synth)
@@ -33,4 +34,6 @@ Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC  
 08      placement    208 x 160   +103.1     0                                                     70,607
 08      clock tree   208 x 160   +72.6      0          +3.8                                       70,607
 08      global route 208 x 160   +30.1      0          +4.8       0                                   70,607
+09      global route 208 x 160   +21.5      0          +4.4       0                                   70,607
+09      finished     208 x 160   +12.2      0          +1.6                0       53.5           70,607
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================

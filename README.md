@@ -8,60 +8,75 @@ configuration packets enter on a 128-bit ingress stream, results leave on a 128-
 port reports each record. Eight SRAM macros hold the microcode, thread state, round keys, the record buffer and the
 multiplier's operands.
 
-![Final layout of run 07, cells coloured by unit](runs/run07_units.png)
+![Final layout of the release, cells coloured by unit](runs/run07_units.png)
 
-The picture is run 07's final layout on the fixed 208 x 160 um outline, with the standard cells coloured by unit, the
-eight SRAM macros along the north edge and the monitor keep-out in the southwest corner. The routed GDS view is
-runs/run07_layout.png.
+The picture is the final layout of release 1.0 on the fixed 208 x 160 um outline, with the standard cells coloured by
+unit, the eight SRAM macros along the north edge and the monitor keep-out in the southwest corner. It was drawn from run
+07, whose final DEF the release run (run 09) repeated byte for byte. The routed GDS view is runs/run07_layout.png.
 
 ## Status
 
-`make signoff` ended in **SIGNOFF PASS** on run 07, with every one of the project's own checks passing
-(runs/run07.rst). Every stage script that run 07 used is the one in this checkout, and signoff/pending is empty. The run
-was restarted once from the clock-tree stage and had its finish stage run again with a new slew repair, so one
-uninterrupted `make signoff` from a clean checkout of this commit has not yet been run. The block is flat, so sign-off's
-timing is already the flat timing of the whole design.
+Release 1.0 is signed off. `make signoff` from a clean checkout of the release commit ran once, uninterrupted (run 09,
+runs/run09.rst), and ended in **SIGNOFF PASS** with every one of the project's own checks passing; signoff/pending is
+empty. The block is flat, so sign-off's timing is already the flat timing of the whole design.
 
 RTL freeze is declared at commit b0563b6, the last change to rtl/. The fixed outline is 208 x 160 um (1.30:1, die area
-33,280 um2), derived from the routed area of run 04 for 54% utilization on the core less the keep-out, and run 07 routed at
-53.5% on it. After the freeze an RTL change needs a reason from a report, a review or a failing test, recorded in its
-commit.
+33,280 um2), derived from the routed area of run 04 for 54% utilization on the core less the keep-out, and the release
+routed at 53.5% on it. After the freeze an RTL change needs a reason from a report, a review or a failing test, recorded
+in its commit.
 
-Run 07 closed run 06's misses at their causes. A branch of the register clock tree sat on the far side of the key store
-from its sinks and routed round the macro, so tree buffers that the builder strands across a macro are now moved beside
-their sinks, the tree was redesigned for the 300 ps insertion budget, and the route stage stops before detailed routing
-when a clock pin's global-route slew is over its limit. The power grid now reaches both core edges on M8 and M9 and
-carries M7 straps over every macro. Still open and not yet in the flow: stitching the scan chains by clock net, which cut
-the hold buffers from 6,241 to 1,580 in a trial through the tree stage, and the routed-database ECO stage, whose detailed
-route has not yet run to the end.
+Run 07 closed run 06's misses at their causes: tree buffers that the builder strands across a macro are moved beside
+their sinks, the tree was designed for the 300 ps insertion budget, the route stage stops before detailed routing when a
+clock pin's global-route slew is over its limit, and the power grid reaches both core edges on M8 and M9 and carries M7
+straps over every macro. Run 09 repeated run 07 from a clean checkout.
+
+## Release 1.0
+
+Release 1.0 is commit 2215c05. Run 09 ran `make signoff NUM_CORES=8` on a fresh clone of it, and
+`signoff run signoff/berea_cpe.toml --release` then ran on run 09's databases from a checkout of the same commit beside
+the locked limits (runs/run09.rst, section Release). Commits after 2215c05 change only records and documents. The hand-off
+views come from run 09's final database (`make handoff`, runs/handoff09.rst).
+
+Signed off: every target in the table below, by sign-off and by the project's own checks on run 09's final database.
+
+Open, with figures and reasons:
+
+- Hold at FF passes by 1.6 ps. The ECO stage (`make eco`, not part of `make signoff`) raised it to 5.1 ps on run 07's
+  routed database, which is run 09's, and that result passed sign-off (runs/eco07.rst), but the release does not carry it.
+- Scan chains are stitched in placement order, and 4,862 of the 5,946 hold buffers of the tree stage sit on scan links
+  between clock branches. Stitching by clock net cut them to 1,658 but failed the route stage's clock-slew gate in run 08;
+  run 10 carries the fixes for that (runs/run08.rst) and is recorded in runs/run10.rst.
+- The Liberty views carry no on-chip variation derates, and the SRAM views are typical-only, so figures that rest on
+  them are estimates (doc/integration.rst).
 
 ## Targets and results
 
-The table compares the targets of the specification with the measured results and names the run behind each figure.
+The table compares the targets of the specification with the measured results of the release run (run 09) and names
+the check behind each figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +12.2 ps setup at SS, +1.6 ps hold at FF; shift mode +2.17 ns setup | run 07, sign-off extraction, both modes, SS, TT and FF |
-| Clock tree | insertion at most 300 ps, port-register skew at most 30 ps (SS) | mean 259.2 ps, latest 286.0 ps, port registers within -19.5 to +18.0 ps of the mean | run 07, scripts/check_clock_tree.tcl on sign-off's parasitics |
-| Clock edges | sign-off's 60 ps at every register clock pin (TT) | worst 47.9 ps, no pin over | run 07, `signoff` clocks |
-| Throughput, eight threads AES-128-GCM | at most 16 cycles a block | 15.98 cycles a block | run 07, bench `+test=workload` |
+| Engine clock | 966.8 MHz (1.0343 ns) at SS 0.63 V 100 C, 5% OCV | +12.2 ps setup at SS, +1.6 ps hold at FF; shift mode +2.17 ns setup | run 09, sign-off extraction, both modes, SS, TT and FF |
+| Clock tree | insertion at most 300 ps, port-register skew at most 30 ps (SS) | mean 259.2 ps, latest 286.0 ps, port registers within -19.5 to +18.0 ps of the mean | run 09, scripts/check_clock_tree.tcl on sign-off's parasitics |
+| Clock edges | sign-off's 60 ps at every register clock pin (TT) | worst 47.9 ps, no pin over | run 09, `signoff` clocks |
+| Throughput, eight threads AES-128-GCM | at most 16 cycles a block | 15.98 cycles a block | run 09, bench `+test=workload` |
 | Fetch to ALU register write | at most 7 cycles | 6 cycles | bench `+test=dependent` (exact cycle count) |
-| Size | about 50,000 cells, THREADS 8 | 70,607 (63,281 without buffers and ties) cells after synthesis, THREADS 8 | run 07 |
-| SLVT share | at most 25% of cells | 1.6% (1,170 of 74,721 cells) | run 07, scripts/slvt_share.tcl |
-| Utilization, core less keep-out | 54% | 53.5% routed | run 07, scripts/check_floorplan.tcl |
+| Size | about 50,000 cells, THREADS 8 | 70,607 (63,281 without buffers and ties) cells after synthesis, THREADS 8 | run 09 |
+| SLVT share | at most 25% of cells | 1.6% (1,170 of 74,721 cells) | run 09, scripts/slvt_share.tcl |
+| Utilization, core less keep-out | 54% | 53.5% routed | run 09, scripts/check_floorplan.tcl |
 | Outline | 1.3:1, wider than tall | 208 x 160 um, die area 33,280 um2 | fixed at RTL freeze |
-| Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 41.6 x 40 um, empty, M1-M4 blocked | run 07, scripts/check_floorplan.tcl |
-| Pins | ingress west, egress and completion east | all on their sides | run 07, scripts/check_floorplan.tcl |
-| Scan | full scan, 8 chains within 5% | 8 chains of 1,215 or 1,216 flops, all 9,726 flops; shift simulation passes | run 07, scripts/scan_shift.sh |
-| Slew, capacitance | Liberty limits | no pin over | run 07, `signoff` electrical |
-| DRC, LVS, routing | no error | no error: drc, lvs and routing pass | run 07, `signoff` drc, lvs, routing |
-| Static IR drop | at most 2.5% per rail | 1.64% on VDD, 1.72% on VSS | run 07, `signoff` ir |
-| Register-file slack | no negative slack | 1,828.8 um2, 2,048 flops; read +549.2 ps and writeback +116.7 ps setup at SS, read +3.7 ps and writeback +1.7 ps hold at FF | run 07, scripts/regfile_report.tcl |
-| RTL against netlist | proved equal | every register and output proved, 7 of 30,520 compare points on 64 random runs of 20,000 cycles; final netlist proved equal to the synthesized one | run 07, `signoff` rtl and equiv |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches | run 07, `signoff` coverage (also in CI) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 07, `signoff` mutants (also in CI) |
-| Power | reported | 76.16 mW with the workload's activity (1.22 mW leakage) | run 07, `signoff` power |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | run 07, `make signoff` |
+| Keep-out | southwest, 1/5 width by 1/4 height, no cells or M1-M4 routing | 41.6 x 40 um, empty, M1-M4 blocked | run 09, scripts/check_floorplan.tcl |
+| Pins | ingress west, egress and completion east | all on their sides | run 09, scripts/check_floorplan.tcl |
+| Scan | full scan, 8 chains within 5% | 8 chains of 1,215 or 1,216 flops, all 9,726 flops; shift simulation passes | run 09, scripts/scan_shift.sh |
+| Slew, capacitance | Liberty limits | no pin over | run 09, `signoff` electrical |
+| DRC, LVS, routing | no error | no error: drc, lvs and routing pass | run 09, `signoff` drc, lvs, routing |
+| Static IR drop | at most 2.5% per rail | 1.64% on VDD, 1.72% on VSS | run 09, `signoff` ir |
+| Register-file slack | no negative slack | 1,828.8 um2, 2,048 flops; read +549.2 ps and writeback +116.7 ps setup at SS, read +3.7 ps and writeback +1.7 ps hold at FF | run 09, scripts/regfile_report.tcl |
+| RTL against netlist | proved equal | every register and output proved, 7 of 30,520 compare points on 64 random runs of 20,000 cycles; final netlist proved equal to the synthesized one | run 09, `signoff` rtl and equiv |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches | run 09, `signoff` coverage (also in CI) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 09, `signoff` mutants (also in CI) |
+| Power | reported | 76.16 mW with the workload's activity (1.22 mW leakage) | run 09, `signoff` power |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; release verdict in runs/run09.rst | run 09, `make signoff` from a clean checkout |
 
 ## Tools
 
@@ -79,7 +94,7 @@ It runs the model's tests, checks that the committed test cases are what the gen
 design, bench, coverage and mutants, the four-state simulation, the flow through placement, the floorplan and scan check,
 the SLVT count and `signoff --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (about two and a half hours on 8 threads, with 30 GB of
+`make signoff` rebuilds everything from a clean checkout to GDS (2 hours 15 minutes on 8 threads for run 09, with 30 GB of
 memory in detailed routing), runs `signoff run signoff/berea_cpe.toml --record` in both modes at every corner, then the
 project's own checks, and fails at the end if any of them failed.
 
