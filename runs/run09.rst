@@ -67,6 +67,22 @@ The project's own checks all passed on run 09's final database.
 
 The test command (``bash .ci/run``) passed on a clean clone of 2215c05 with an empty HOME.
 
+Run 06's setup and load misses read again
+=========================================
+
+Run 06 missed setup by 9.8 ps on 7 endpoints from ``u_aes`` into ``u_state/u_macro/wd_in`` and load by 1.45 fF at
+``u_mac/u_ghash/_6374_/Y``. Both were read again on run 09's final database with the flow's timer and sign-off's SS and
+FF parasitics:
+
+.. code-block:: text
+
+   u_state/u_macro/wd_in[4] (fakeram_256x128) 1232.0 1183.5   48.5 (MET)
+   Pin u_mac/u_ghash/_6374_/Y ^ (corner fast)   max capacitance 23.04   capacitance 3.77   Slack 19.27 (MET)
+
+The worst path into ``u_state`` now has 48.5 ps to spare, and the GHASH driver carries 3.77 fF, so nothing is left to fix
+at either place. Their causes in run 06 were not traced further, since the tree, the repair and the placement around
+both changed with run 07.
+
 Not checked
 ===========
 
