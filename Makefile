@@ -59,7 +59,13 @@ mutants:
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# CLOCK_STITCH=1 stitches the scan chains by clock net, with the clock-tree
+# and route measures that this needs (specification, section 12). Make does
+# not track it, so it takes a clean build folder.
+CLOCK_STITCH ?= 0
+
 STAGE = BUILD_DIR=$(FLOW_DIR) SDC_FILE=$(SDC) FLOW_THREADS=$(NUM_CORES) \
+        CLOCK_STITCH=$(CLOCK_STITCH) \
         NETLIST=$(SYNTH_DIR)/1_2_yosys.v \
         FLOORPLAN_ODB=$(FLOW_DIR)/floorplan.odb \
         PDN_ODB=$(FLOW_DIR)/pdn.odb \

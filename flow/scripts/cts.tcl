@@ -96,7 +96,8 @@ proc centre {box} {
 # nearest the middle of its sinks, so that only the one wire from its parent
 # crosses the macro. Branch buffers with two children stay where the builder
 # balanced them.
-set stray_limit 8.0
+set stray_limit  8.0
+set clock_stitch [env_default CLOCK_STITCH 0]
 set moved 0
 foreach pass {1 2} {
   foreach inst [$block getInsts] {
@@ -117,19 +118,49 @@ foreach pass {1 2} {
     lassign [centre [$inst getBBox]] x y
     set outside [expr {(max([tcl::mathfunc::min {*}$xs] - $x, 0, $x - [tcl::mathfunc::max {*}$xs])
                       + max([tcl::mathfunc::min {*}$ys] - $y, 0, $y - [tcl::mathfunc::max {*}$ys])) / $dbu}]
-    if {$outside <= $stray_limit} {
-      continue
-    }
     set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set ranked [lmap sink $sinks {
-      list [expr {abs([lindex $sink 0] - $mean_x) + abs([lindex $sink 1] - $mean_y)}] {*}$sink
-    }]
-    lassign [lindex [lsort -real -index 0 $ranked] 0] distance target_x target_y
-    $inst setLocation [expr {round($target_x)}] [expr {round($target_y)}]
+    if {$outside > $stray_limit} {
+      set ranked [lmap sink $sinks {
+        list [expr {abs([lindex $sink 0] - $mean_x) + abs([lindex $sink 1] - $mean_y)}] {*}$sink
+      }]
+      lassign [lindex [lsort -real -index 0 $ranked] 0] distance target_x target_y
+      $inst setLocation [expr {round($target_x)}] [expr {round($target_y)}]
+      $inst setPlacementStatus PLACED
+      utl::info FLW 46 [format "%s moved from %.1f um outside its %d sinks" \
+        [$inst getName] $outside [llength $sinks]]
+      incr moved
+      continue
+    }
+
+    # With scan chains stitched by clock net, a leaf buffer at one end of a
+    # long cluster (run 08: 42 um to its farthest flop, 67 ps at global
+    # route) moves to the point with the shortest longest branch, the centre
+    # of its sinks in the coordinates x + y and x - y, when that shortens the
+    # branch by more than the limit.
+    if {!$clock_stitch || ![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set sums        [lmap sink $sinks {expr {[lindex $sink 0] + [lindex $sink 1]}}]
+    set differences [lmap sink $sinks {expr {[lindex $sink 0] - [lindex $sink 1]}}]
+    set sum_mid        [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+    set difference_mid [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+    set centre_x [expr {($sum_mid + $difference_mid) / 2.0}]
+    set centre_y [expr {($sum_mid - $difference_mid) / 2.0}]
+    set reach        0.0
+    set centre_reach 0.0
+    foreach sink $sinks {
+      lassign $sink sink_x sink_y
+      set reach        [expr {max($reach, abs($sink_x - $x) + abs($sink_y - $y))}]
+      set centre_reach [expr {max($centre_reach, abs($sink_x - $centre_x) + abs($sink_y - $centre_y))}]
+    }
+    if {($reach - $centre_reach) / $dbu <= $stray_limit} {
+      continue
+    }
+    $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
     $inst setPlacementStatus PLACED
-    utl::info FLW 46 [format "%s moved from %.1f um outside its %d sinks" \
-      [$inst getName] $outside [llength $sinks]]
+    utl::info FLW 49 [format "%s moved to the centre of its %d sinks, longest branch %.1f to %.1f um" \
+      [$inst getName] [llength $sinks] [expr {$reach / $dbu}] [expr {$centre_reach / $dbu}]]
     incr moved
   }
 }

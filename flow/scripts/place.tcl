@@ -27,7 +27,15 @@ global_placement -timing_driven -routability_driven -density 0.60
 # The flops are cut into as many vertical stripes of equal count as there are
 # chains, west to east, and each stripe is walked south to north in bands of
 # ten rows, alternating direction, so a chain's wires stay short.
-set band_height [expr {10 * 0.27 * [$block getDbUnitsPerMicron]}]
+#
+# With CLOCK_STITCH set, the flops of one clock net (a gate's output or the
+# free clk) are stitched in one run within their stripe instead, because a
+# link between two clock branches needs hold buffers for the derate on the
+# clock paths below their split point, which is not removed as common. Each
+# group is walked band by band, and the next group is the one with an end
+# nearest the last flop.
+set clock_stitch [env_default CLOCK_STITCH 0]
+set band_height  [expr {10 * 0.27 * [$block getDbUnitsPerMicron]}]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -49,6 +57,65 @@ proc serpentine_key {x y} {
   return [expr {$band * 1000000000 + $x}]
 }
 
+proc distance {from to} {
+  return [expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
+}
+
+# Flops of one clock net band by band, south to north, each band entered at
+# its end nearer the last flop
+proc serpentine {members} {
+  set bands {}
+  foreach flop [lsort -integer -index 1 $members] {
+    dict lappend bands [expr {int([lindex $flop 2] / $::band_height)}] $flop
+  }
+  set path {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [dict get $bands $band]
+    if {[llength $path] > 0
+        && [distance [lindex $path end] [lindex $row end]] < [distance [lindex $path end] [lindex $row 0]]} {
+      set row [lreverse $row]
+    }
+    lappend path {*}$row
+  }
+  return $path
+}
+
+# Stripe's flops by clock net, each group in serpentine order, the groups
+# from the scan input on, either way round
+proc clock_order {stripe scan_in} {
+  set groups {}
+  foreach flop $stripe {
+    set clock_net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend groups [$clock_net getName] $flop
+  }
+  set paths {}
+  dict for {clock_net members} $groups {
+    lappend paths [serpentine $members]
+  }
+
+  set box   [$scan_in getBBox]
+  set here  [list $scan_in [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set order {}
+  while {[llength $paths] > 0} {
+    set nearest {}
+    set index 0
+    foreach path $paths {
+      foreach candidate [list $path [lreverse $path]] {
+        set gap [distance $here [lindex $candidate 0]]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+          set nearest [list $gap $index $candidate]
+        }
+      }
+      incr index
+    }
+    lassign $nearest gap index path
+    lappend order {*}[lmap flop $path {lindex $flop 0}]
+    set here  [lindex $path end]
+    set paths [lreplace $paths $index $index]
+  }
+  return $order
+}
+
 proc connected_net {object name} {
   set net [$object getNet]
   if {$net eq "NULL"} {
@@ -60,16 +127,27 @@ proc connected_net {object name} {
 
 set chain_lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $chains}]
-  set last  [expr {($chain + 1) * $flop_count / $chains - 1}]
-  set keyed {}
-  foreach flop [lrange $flops $first $last] {
-    lassign $flop inst x y
-    lappend keyed [list [serpentine_key $x $y] $inst]
+  set scan_in  [find_port_bit $block scan_in  $chain]
+  set scan_out [find_port_bit $block scan_out $chain]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 20 "berea_cpe has no scan_in or scan_out bit $chain"
   }
-  set order {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend order [lindex $entry 1]
+
+  set first  [expr {$chain * $flop_count / $chains}]
+  set last   [expr {($chain + 1) * $flop_count / $chains - 1}]
+  set stripe [lrange $flops $first $last]
+  if {$clock_stitch} {
+    set order [clock_order $stripe $scan_in]
+  } else {
+    set keyed {}
+    foreach flop $stripe {
+      lassign $flop inst x y
+      lappend keyed [list [serpentine_key $x $y] $inst]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lappend order [lindex $entry 1]
+    }
   }
 
   # The pin's reset register must not start or end a chain, since the
@@ -80,12 +158,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lset order $end [lindex $order $neighbour]
       lset order $neighbour $swap
     }
-  }
-
-  set scan_in  [find_port_bit $block scan_in  $chain]
-  set scan_out [find_port_bit $block scan_out $chain]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    utl::error FLW 20 "berea_cpe has no scan_in or scan_out bit $chain"
   }
 
   set previous [connected_net $scan_in [$scan_in getName]]
