@@ -470,6 +470,14 @@ finish      flow/scripts/finish       final.odb      extraction, repair of slew,
 GDS         flow/scripts/gds.py       final.gds      stream with KLayout
 =========== ========================= ============== ==================================================================
 
+With ``CLOCK_STITCH=1`` the placement stage stitches each chain's flops by clock net within its stripe, so that few scan
+links cross between clock branches. A link that does needs hold buffers for the derate on the clock paths below the split
+point. The chains' links then run longer (34.5 mm against 17.0 mm) and crowd the routing, and in run 08 the route stage's
+repair rounds rerouted a leaf clock net off the clock layers round a detour of 90 um (167.2 ps at one flop). With the flag,
+every cell that the tree clocks is therefore held in place during those rounds, so that no clock net is rerouted, and a
+leaf buffer moves to the centre of its sinks when that shortens its longest branch by more than 8 um. The default flow,
+which release 1.0 signed off, stitches in placement order.
+
 The repair rounds at global route hold slew and load 15% and 10% inside their limits, because extraction reads long nets of high
 fanout slower than the global-route estimate does. The finish stage extracts the routed design and reports every net still over a
 limit. With ``ECO_ROUNDS`` set, it repairs those nets alone, with every other net and cell held (a clock net gets a copy of its

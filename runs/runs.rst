@@ -36,4 +36,7 @@ Run     Stage        Outline um  WNS ps     TNS ns     Hold ps    Overflow DRC  
 08      global route 208 x 160   +30.1      0          +4.8       0                                   70,607
 09      global route 208 x 160   +21.5      0          +4.4       0                                   70,607
 09      finished     208 x 160   +12.2      0          +1.6                0       53.5           70,607
+10      clock tree   208 x 160   +44.7      0          +1.5                                       70,607
+10      global route 208 x 160   +6.4       0          +10.0      0                                   70,607
+10      finished     208 x 160   +31.8      0          +2.8                0       52.3           70,607
 ======= ============ =========== ========== ========== ========== ======== ======= ============== ================

@@ -45,8 +45,10 @@ Open, with figures and reasons:
 - Hold at FF passes by 1.6 ps. The ECO stage (`make eco`, not part of `make signoff`) raised it to 5.1 ps on run 07's
   routed database, which is run 09's, and that result passed sign-off (runs/eco07.rst), but the release does not carry it.
 - Scan chains are stitched in placement order, and 4,862 of the 5,946 hold buffers of the tree stage sit on scan links
-  between clock branches. Stitching by clock net cut them to 1,658 but failed the route stage's clock-slew gate in run 08;
-  run 10 carries the fixes for that (runs/run08.rst) and is recorded in runs/run10.rst.
+  between clock branches. Stitching by clock net failed the route stage's clock-slew gate in run 08 (runs/run08.rst).
+  With the fixes for that, run 10 passed sign-off and every own check with 2,004 hold buffers against 6,811, setup
+  +31.8 ps and hold +2.8 ps (runs/run10.rst). That flow is on main as `make signoff CLOCK_STITCH=1`, off by default,
+  because run 10 was restarted once from its route stage and the flag has not yet had an uninterrupted run.
 - The Liberty views carry no on-chip variation derates, and the SRAM views are typical-only, so figures that rest on
   them are estimates (doc/integration.rst).
 
@@ -103,7 +105,7 @@ project's own checks, and fails at the end if any of them failed.
 |---|---|
 | `make synth`, `make cells` | synthesis at the slow corner, cells by unit |
 | `make floorplan pdn scan place cts route finish gds` | the layout stages, each saving a database under build/flow |
-| `make signoff` | the whole flow, sign-off and the own checks |
+| `make signoff` | the whole flow, sign-off and the own checks; `CLOCK_STITCH=1` stitches the scan chains by clock net (run 10) |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of both modes under build/handoff, then a read-back of each against the layout and sign-off's timing of the same run (needs build/signoff_full) |
 | `make bench`, `make mutants` | sign-off's bench and mutant checks |
 | `make early`, `make check-floorplan` | constraints on the placed database, floorplan and scan targets |
