@@ -35,7 +35,8 @@ straps over every macro. Run 09 repeated run 07 from a clean checkout.
 Release 1.0 is commit 2215c05. Run 09 ran `make signoff NUM_CORES=8` on a fresh clone of it, and
 `signoff run signoff/berea_cpe.toml --release` then ran on run 09's databases from a checkout of the same commit beside
 the locked limits and gave **SIGNOFF PASS** with 29 checks passing, lock and record included (runs/run09.rst, section
-Release). Commits after 2215c05 change only records and documents. The hand-off
+Release). Commits after 2215c05 change records and documents and add the `CLOCK_STITCH` option, which is off by default, so that
+`make signoff` without it runs the released flow. The hand-off
 views come from run 09's final database (`make handoff`, runs/handoff09.rst).
 
 Signed off: every target in the table below, by sign-off and by the project's own checks on run 09's final database.
